@@ -72,13 +72,22 @@ module tcd_bank (
   assign next_pending_valid = decision_valid || (pending_valid && input_valid);
   assign next_pending_address = decision_valid ? decision_address : pending_address;
 
+  // A decision is written in a cycle with a pending decision and no input write. The flag is
+  // registered from the next cycle's terms, because it feeds the equalizer's clock gate enable
+  // from across the core and has no time left for logic after the register.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      decision_written <= 1'b0;
+    else
+      decision_written <= next_pending_valid && !entry_valid;
+  end
+
   // write port
   assign write_enable = input_valid || pending_valid;
   assign write_address = input_valid ? input_address : pending_address;
   // the mask keeps bits 63:12 of a decided entry, so they carry the input entry unselected
   assign write_data = {input_data[63:12], input_valid ? input_data[11:0] : pending_value};
   assign write_mask = {{52{input_valid}}, 12'hfff};
-  assign decision_written = pending_valid && !input_valid;
 
   // write of the next cycle, so that the equalizer never reads a slot as it is written
   assign next_input_valid = entry_valid;
@@ -152,6 +161,8 @@ module tcd_bank (
         else $error("tcd_bank: second decision write while one is pending");
       assert (!(decision_read && decision_held) && !(arrival_read && arrival_held))
         else $error("tcd_bank: equalizer request while one is waiting");
+      assert (decision_written == (pending_valid && !input_valid))
+        else $error("tcd_bank: decision write flag out of step with the write port");
     end
   end
 endmodule
