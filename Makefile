@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all model vectors bench xcheck function early ci clean scan-sim
+.PHONY: all model vectors bench xcheck function early ci clean scan-sim final-checks signoff
 
 all: flow-timing
 
@@ -34,6 +34,29 @@ ci: model bench xcheck function flow-ci scan-sim early
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)
 	scripts/scan_shift.sh $(STITCH_DB) $(FLOW_BUILD)/stitch/scan_chains.txt
+
+# own checks on the routed design
+# The floorplan check reads the routed database from before fill, whose
+# filler cells would count as used area in the regions. Every check runs, and
+# the target fails at the end if any of them failed.
+final-checks: $(FINAL_GDS) $(CTS_TIMING_REPORTS)
+	@status=0; \
+	INPUT_DB=$(DROUTE_DB) CHAIN_FILE=$(FLOW_BUILD)/cts/scan_chains.txt REGION_LIMIT=$(REGION_LIMIT) \
+		MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$(SCAN_CHAINS) openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	SLVT_INPUT=$(FINAL_DB) openroad -exit -no_splash scripts/count_slvt.tcl || status=1; \
+	scripts/scan_shift.sh $(FINAL_DB) $(FLOW_BUILD)/cts/scan_chains.txt || status=1; \
+	grep -h "^mode\|^tree:" $(CTS_TIMING_REPORTS) || status=1; \
+	exit $$status
+
+# The whole level from a clean checkout: the flow to GDS and the hand-off
+# views, the function on the RTL, the project's own checks, and sign-off.
+# RECORD=--record renews runs/signoff.csv.
+signoff: flow-gds flow-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/racer_tcd || status=1; \
+	exit $$status
 
 clean: flow-clean
 	rm -rf build/bench build/xcheck build/signoff build/scan-sim

@@ -58,3 +58,35 @@ AHB-Lite, clock, reset and scan pins on the south edge with the clocks and
 resets near the centre. Signals route on M2 to M7. The supply pins are the
 block's M9 straps, and the chip's grid must feed them from above. The static
 IR drop budget inside the block is 3% of the supply on each rail.
+
+Hand-off views
+==============
+
+``make flow-handoff`` writes the views below from the final routed database
+into ``build/racer_tcd/handoff/``, each in an OpenROAD session of its own, and
+checks that the abstract and both timing models have exactly the netlist's
+ports (``scripts/check_handoff.tcl``). The layout stream comes from
+``make flow-gds``.
+
+==============  ==============================================  ==============================================
+view            files                                           contents
+==============  ==============================================  ==============================================
+abstract        ``racer_tcd.lef``                               signal pins, VDD and VSS on M9, every used
+                                                                layer obstructed over the block
+netlist         ``racer_tcd.v``                                 flat, without taps, fill and decaps
+parasitics      ``racer_tcd_ss.spef``, ``racer_tcd_ff.spef``    extracted with the platform's rules
+timing models   ``racer_tcd_func_ss.lib``,                      function mode, propagated clocks
+                ``racer_tcd_func_ff.lib``
+constraints     ``racer_tcd_func.sdc``, ``racer_tcd_shift.sdc`` both modes, with the clock tree built
+layout          ``build/racer_tcd/final/racer_tcd.gds``         streamed from the SLVT-free cell layouts
+==============  ==============================================  ==============================================
+
+The timing models are written one corner a session, because with both corners
+loaded the fast model takes the slow clock-to-output and hides hold misses at
+the top. They are written without input driving cells, so the top applies its
+own drivers, and their clock pin carries the tree's insertion delay. The
+platform has one set of extraction rules, so both SPEF files hold the same RC
+and must be read at their corner with ``read_spef -corner``. The constraints
+are in ps and fF, so the ASAP7 cell libraries must be read before them. The
+timing models keep the block's derates of 5%, which the top must not apply a
+second time to the block's arcs.

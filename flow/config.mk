@@ -48,3 +48,17 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_ROUTING_LAYERS ?= M4-M7
 ROUTING_ADJUSTMENT ?= 0.25
 CONGESTION_ITERATIONS ?= 10
+
+# detailed routing
+ROUTE_ITERATIONS ?= 64
+ANTENNA_ROUNDS ?= 3
+
+# final stage and layout stream
+FILL_CELLS ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+PHYSICAL_CELLS ?= TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+# The product's two flavors only. The register files have no layout in the
+# platform, so their cells stay empty in the stream.
+CELL_GDS ?= $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY ?= fakeregfile.*

@@ -66,6 +66,9 @@ foreach clock {clk hclk} {
     balance_gates $clock $::env(GATE_DELAY_BUFFER) [expr {$::env(GATE_BALANCE_PS) * 1e-12}]
 }
 
+# fabric clock in step with the core clock
+match_latency hclk clk $::env(GATE_DELAY_BUFFER)
+
 # early macro clock
 # Each macro gets a buffer of its own beside its clock pins, fed from the
 # latest ancestor net of its wrapper registers' leaf net whose arrival, with
@@ -146,32 +149,63 @@ foreach branch $branches arrival [branch_arrivals $branches] {
         [[[$buffer findITerm A] getNet] getName] [expr {($register_arrival - $arrival) * 1e12}]]
 }
 
+# legal placement of the tree
+# New tree and branch cells join the region that they stand in, so that
+# legalizing does not carry them out of it.
+join_regions $existing
+detailed_placement -max_displacement {1000 300}
+check_placement -verbose
+estimate_parasitics -placement
+
+# scan chains by clock leaf
+# The chains stitched at placement hop between leaves whose clocks differ by
+# up to 150 ps, which cost about 4,000 hold buffers. Each chain keeps its
+# column of flops, but now takes them a leaf net at a time, in falling order
+# of the leaves' mean latency, so that every hop between leaves launches no
+# earlier than it captures.
+source $::env(FLOW_DIR)/chains.tcl
+set flop_latency {}
+foreach clock {clk hclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+        dict set flop_latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners slow]
+    }
+}
+
+proc leaf_order {flops} {
+    global flop_latency
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {net members} $groups {
+        set total 0.0
+        foreach flop $members {
+            set total [expr {$total + [dict get $flop_latency [[lindex $flop 0] getName]]}]
+        }
+        lappend ranked [list [expr {$total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        lappend order {*}[serpentine [lindex $entry 1]]
+    }
+    return $order
+}
+
+set domains [scan_flops]
+connect_chains [chain_plan $domains $::env(SCAN_CHAINS) leaf_order] $::env(CHAIN_FILE)
+puts "cts: chains stitched again by clock leaf, [remove_unloaded] unloaded buffers removed"
+estimate_parasitics -placement
+
 # port budgets after the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_tree_figures "after the tree"
 
-# setup and hold repair at both corners
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 \
-    -max_passes $::env(REPAIR_PASSES)
-set before [llength [$block getInsts]]
-# The repair stops with RSZ-0060 once it reaches its buffer limit. What it
-# has inserted stays, and the misses left are reported below.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
-    puts "cts: hold repair stopped: $message"
-}
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
-puts "cts: $hold_buffers hold buffers"
-
-# legal placement
-# New tree, branch and repair cells join the region that they stand in, so
-# that legalizing does not carry them out of it.
-join_regions $existing
-detailed_placement -max_displacement {1000 300}
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_tree_figures "legal"
+sta::redirect_file_begin $::env(REPORT_FILE)
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+sta::redirect_file_end
 
 write_db $::env(OUTPUT_DB)

@@ -89,7 +89,7 @@ $(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha256
 		openroad -exit -no_splash flow/place.tcl)
 
 # scan chains
-$(eval $(call stage_inputs,stitch,flow/stitch.tcl $(OPENROAD_COMMON) $(PLACE_DB),$(OPENROAD_VERSION) $(SCAN_CHAINS)))
+$(eval $(call stage_inputs,stitch,flow/stitch.tcl flow/chains.tcl $(OPENROAD_COMMON) $(PLACE_DB),$(OPENROAD_VERSION) $(SCAN_CHAINS)))
 $(STITCH_DB): $(FLOW_BUILD)/stitch/inputs.sha256
 	$(call run_stage,stitch,stitch,INPUT_DB=$(PLACE_DB) OUTPUT_DB=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
 		CHAIN_FILE=$(FLOW_BUILD)/stitch/scan_chains.txt openroad -exit -no_splash flow/stitch.tcl)
@@ -151,20 +151,29 @@ flow-clean:
 # The function mode's session builds the trees and repairs setup and hold;
 # a second session repairs hold in shift, where scan_en is free.
 CTS_TREE_DB := $(FLOW_BUILD)/cts/$(DESIGN).tree.odb
-CTS_DB := $(FLOW_BUILD)/cts/$(DESIGN).cts.odb
+CTS_DB := $(FLOW_BUILD)/cts_repair/$(DESIGN).cts.odb
 CTS_TIMING_REPORTS := $(FLOW_BUILD)/cts_timing/func.rpt $(FLOW_BUILD)/cts_timing/shift.rpt
 CTS_SETTINGS := CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_LAYERS="$(CLOCK_LAYERS)" \
 	MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) EARLY_MACRO_CLOCK_PS=$(EARLY_MACRO_CLOCK_PS) \
 	CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) REPAIR_PASSES=$(REPAIR_PASSES) \
 	GATE_DELAY_BUFFER=$(GATE_DELAY_BUFFER) GATE_BALANCE_PS=$(GATE_BALANCE_PS)
-$(eval $(call stage_inputs,cts,flow/cts.tcl flow/cts_hold.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(RESIZE_DB),\
-	$(OPENROAD_VERSION) $(CTS_SETTINGS)))
-$(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
-	$(call run_stage,cts,cts,INPUT_DB=$(RESIZE_DB) OUTPUT_DB=$(CTS_TREE_DB) SDC_FILE=$(SDC_FILE) CORNER=both \
-		$(CTS_SETTINGS) openroad -exit -no_splash flow/cts.tcl)
-	$(call run_stage,cts,cts_shift,INPUT_DB=$(CTS_TREE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) MODE=shift CORNER=both \
-		$(CTS_SETTINGS) openroad -exit -no_splash flow/cts_hold.tcl)
+$(eval $(call stage_inputs,cts,flow/cts.tcl flow/tree.tcl flow/chains.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(RESIZE_DB),\
+	$(OPENROAD_VERSION) $(CTS_SETTINGS) $(SCAN_CHAINS)))
+$(CTS_TREE_DB): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts,cts,INPUT_DB=$(RESIZE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both \
+		REPORT_FILE=$(FLOW_BUILD)/cts/tree_paths.rpt CHAIN_FILE=$(FLOW_BUILD)/cts/scan_chains.txt \
+		SCAN_CHAINS=$(SCAN_CHAINS) $(CTS_SETTINGS) openroad -exit -no_splash flow/cts.tcl)
+
+# repair after the tree
+CTS_REPAIR_DB := $(FLOW_BUILD)/cts_repair/$(DESIGN).repair.odb
+$(eval $(call stage_inputs,cts_repair,flow/cts_repair.tcl flow/cts_hold.tcl flow/tree.tcl $(OPENROAD_COMMON) \
+	$(SDC_FILE) $(CTS_TREE_DB),$(OPENROAD_VERSION) $(CTS_SETTINGS)))
+$(CTS_DB): $(FLOW_BUILD)/cts_repair/inputs.sha256
+	$(call run_stage,cts_repair,cts_repair,INPUT_DB=$(CTS_TREE_DB) OUTPUT_DB=$(CTS_REPAIR_DB) SDC_FILE=$(SDC_FILE) \
+		CORNER=both $(CTS_SETTINGS) openroad -exit -no_splash flow/cts_repair.tcl)
+	$(call run_stage,cts_repair,cts_shift,INPUT_DB=$(CTS_REPAIR_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) MODE=shift \
+		CORNER=both $(CTS_SETTINGS) openroad -exit -no_splash flow/cts_hold.tcl)
 
 # timing after the tree, one session a mode with both corners
 $(eval $(call stage_inputs,cts_timing,flow/cts_timing.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(CTS_DB),\
@@ -176,16 +185,58 @@ $(FLOW_BUILD)/cts_timing/%.rpt: $(FLOW_BUILD)/cts_timing/inputs.sha256
 # global routing
 ROUTE_DB := $(FLOW_BUILD)/route/$(DESIGN).route.odb
 $(eval $(call stage_inputs,route,flow/route.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(CTS_DB),\
-	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(CONGESTION_ITERATIONS)))
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(CONGESTION_ITERATIONS) \
+	$(CTS_SETTINGS)))
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
-	$(call run_stage,route,route,INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both \
+	$(call run_stage,route,route,INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
 		ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) CONGESTION_REPORT=$(FLOW_BUILD)/route/congestion.rpt \
 		GUIDE_FILE=$(FLOW_BUILD)/route/$(DESIGN).guide openroad -exit -no_splash flow/route.tcl)
 
-.PHONY: flow-cts flow-cts-timing flow-route
+.PHONY: flow-tree flow-cts flow-cts-timing flow-route
+flow-tree: $(CTS_TREE_DB)
 flow-cts: $(CTS_DB)
 flow-cts-timing: $(CTS_TIMING_REPORTS)
 	@grep -h "^mode\|^tree:" $(CTS_TIMING_REPORTS)
 flow-route: $(ROUTE_DB)
 	@grep -h "^tree:\|overflow" $(FLOW_BUILD)/route/route.log
+
+# detailed routing and antenna repair
+DROUTE_DB := $(FLOW_BUILD)/droute/$(DESIGN).droute.odb
+$(eval $(call stage_inputs,droute,flow/droute.tcl $(OPENROAD_COMMON) $(ROUTE_DB),\
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS)))
+$(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
+	$(call run_stage,droute,droute,INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+		CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+		ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) DRC_REPORT=$(FLOW_BUILD)/droute/route_drc.rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/droute/antenna.rpt openroad -exit -no_splash flow/droute.tcl)
+
+# fill, final database, DEF and netlist
+FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
+FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).final.def
+FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).final.v
+FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
+$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(DROUTE_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
+$(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
+	$(call run_stage,final,final,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
+		OUTPUT_NETLIST=$(FINAL_NETLIST) FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+		openroad -exit -no_splash flow/final.tcl)
+
+# layout stream
+# KLayout reads the LEFs named in its technology file relative to the DEF's
+# folder, so the file is generated there. The stream fails on any cell
+# without layout but the register files.
+$(FINAL_GDS): $(FINAL_DB)
+	@lefs=$$(echo 'source $(PLATFORM_VIEWS); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh); \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/final/klayout.lyt --lef-files $$lefs --reference-dir $(FLOW_BUILD)/final --use-relative-paths
+	$(call run_stage,final,stream,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+.PHONY: flow-droute flow-final flow-gds
+flow-droute: $(DROUTE_DB)
+flow-final: $(FINAL_DB)
+flow-gds: $(FINAL_GDS)
+
+include flow/handoff.mk

@@ -4,12 +4,14 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# electrical repair
-# scan_en is held at 0 in function, and the repair leaves a constant net
-# alone, so the case is lifted while the net to every scan flop is buffered.
-unset_case_analysis [get_ports scan_en]
+# port buffers and electrical repair
+# scan_en and test_mode are held at 0 in function, and both commands leave a
+# constant net alone, so the cases are lifted while the ports get their
+# buffers and the net to every scan flop is buffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legal placement
 # The placer's fences are only as fine as its bins, so a few crossbar cells

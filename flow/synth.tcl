@@ -13,6 +13,14 @@ foreach lib [concat $slow_libs $macro_libs] {
 read_slang --keep-hierarchy --ignore-assertions --top $top -G ENGINES=$::env(ENGINES) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops before anything else, so that each
+# flop is named after its element in the order of the RTL's indices. Later,
+# the flops of a two-dimensional array were numbered in another order, and
+# the sign-off comparison with the RTL could not pair them.
+yosys proc
+memory_collect
+memory_map
+
 # Units keep their own level, so that the floorplan can assign every cell of a
 # unit to its region by instance path, and each unit is mapped on its own.
 # Wrappers, synchronizers and clock gates are flattened into their units.

@@ -328,3 +328,54 @@ proc balance_gates {clock buffer_cell threshold} {
     puts [format "tree: %s, %d gates, %d buffers in front of them, %.1f ps a buffer" $clock [llength $gates] \
         $inserted [expr {$delay * 1e12}]]
 }
+
+proc mean_latency {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [dict get $means slow]
+}
+
+# In shift both clocks come from the tester in phase, and the paths between
+# them are timed. The fabric tree has far fewer registers than the core tree
+# and arrives about 380 ps earlier, so buffers go in front of its root until
+# its mean register arrival matches the core's.
+proc match_latency {clock reference buffer_cell} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    set net [$port getNet]
+    set master [[ord::get_db] findMaster $buffer_cell]
+
+    # one buffer at the port in front of all its loads, then the chain before it
+    set first [odb::dbInst_create $block $master ${clock}_root_delay_0]
+    set branch [odb::dbNet_create $block ${clock}_root_delay_0_net]
+    $branch setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $branch
+    set box [$port getBBox]
+    $first setLocation [$box xMin] [expr {[$box yMax] + [$master getHeight]}]
+    $first setPlacementStatus PLACED
+    estimate_parasitics -placement
+
+    set delay 30e-12
+    set inserted 1
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set before [mean_latency $clock]
+        set count [expr {int(round(([mean_latency $reference] - $before) / $delay))}]
+        if {$count < 1} {
+            break
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            buffer_before [$first findITerm A] $master ${clock}_root_delay_$inserted
+            incr inserted
+        }
+        estimate_parasitics -placement
+        set delay [expr {([mean_latency $clock] - $before) / $count}]
+    }
+    puts [format "tree: %s, %d buffers at the root, mean latency %.1f ps against %.1f ps of %s" $clock $inserted \
+        [expr {[mean_latency $clock] * 1e12}] [expr {[mean_latency $reference] * 1e12}] $reference]
+}
