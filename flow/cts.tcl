@@ -9,10 +9,6 @@ source $::env(FLOW_DIR)/tree.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set existing {}
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
 
 # macro clock pins off the tree
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well
@@ -43,6 +39,12 @@ if {[dict size $macro_clock_pins] < 18} {
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# legal placement of the tree
+# The regions are inclusive, so new cells may stand in them without joining
+# their groups. New cells that joined a group made the legalizer place every
+# member of the group again, and the wire length grew by 30% instead of 5%.
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # trunk at double width and spacing
@@ -149,10 +151,7 @@ foreach branch $branches arrival [branch_arrivals $branches] {
         [[[$buffer findITerm A] getNet] getName] [expr {($register_arrival - $arrival) * 1e12}]]
 }
 
-# legal placement of the tree
-# New tree and branch cells join the region that they stand in, so that
-# legalizing does not carry them out of it.
-join_regions $existing
+# legal placement of the branch and delay buffers
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
-set existing {}
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
+
+protect_clock_tree
 
 # setup and hold repair at both corners
 # The platform bars every cell with xp in its name. The hold buffers HB1xp67
@@ -31,9 +29,6 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "cts: $hold_buffers hold buffers"
 
 # legal placement
-# Repair cells join the region that they stand in, so that legalizing does
-# not carry them out of it.
-join_regions $existing
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_connect

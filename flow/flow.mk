@@ -17,7 +17,7 @@ STITCH_DB := $(FLOW_BUILD)/stitch/$(DESIGN).stitch.odb
 RESIZE_DB := $(FLOW_BUILD)/resize/$(DESIGN).resize.odb
 TIMING_REPORTS := $(FLOW_BUILD)/timing/func.rpt $(FLOW_BUILD)/timing/shift.rpt \
 	$(FLOW_BUILD)/timing/func_ff.rpt $(FLOW_BUILD)/timing/shift_ff.rpt
-OPENROAD_COMMON := $(FLOW_SCRIPTS)/open.tcl $(PLATFORM_VIEWS)
+OPENROAD_COMMON := flow/open.tcl $(PLATFORM_VIEWS)
 
 export FLOW_HOME NUM_CORES DESIGN ENGINES
 export FLOW_DIR := $(FLOW_SCRIPTS)
@@ -95,7 +95,7 @@ $(STITCH_DB): $(FLOW_BUILD)/stitch/inputs.sha256
 		CHAIN_FILE=$(FLOW_BUILD)/stitch/scan_chains.txt openroad -exit -no_splash flow/stitch.tcl)
 
 # electrical repair and legal placement
-$(eval $(call stage_inputs,resize,flow/resize.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(STITCH_DB),\
+$(eval $(call stage_inputs,resize,flow/resize.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(STITCH_DB),\
 	$(OPENROAD_VERSION) $(SETUP_MARGIN_PS) $(REPAIR_TNS_PERCENT) $(REPAIR_PASSES) $(REPAIR_ROUNDS)))
 $(RESIZE_DB): $(FLOW_BUILD)/resize/inputs.sha256
 	$(call run_stage,resize,resize,INPUT_DB=$(STITCH_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) \

@@ -27,6 +27,22 @@ proc legalize {} {
 }
 legalize
 
+# clock gates ahead of the tree
+# The tree clocks each clock gate ahead of its registers by the gate's own
+# delay and the depth of the branch behind it, which the first trees put at
+# 150 to 300 ps at SS. With ideal clocks a gate's enable is checked as if the
+# gate were clocked with its registers, so each gate is given that latency
+# here, estimated from the number of registers behind it, and the repair
+# below works on the enable paths with the budget that they will have.
+source $::env(FLOW_DIR)/tree.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+        set registers [llength [gated_sinks $inst]]
+        set levels [expr {$registers > 1 ? int(ceil(log($registers) / log(8))) : 1}]
+        set_clock_latency [expr {-(70 + 45 * $levels)}] [sta_pin [$inst findITerm CLK]]
+    }
+}
+
 # setup repair
 # Paths are repaired to a small positive margin, so that the clock tree
 # leaves them close to zero. The repair gives up on all endpoints once its

@@ -20,20 +20,16 @@ global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_re
 estimate_parasitics -global_routing
 report_tree_figures "global route"
 
+protect_clock_tree
+
 # repair on the routes
 # The repair works at both corners on the routed parasitics. Its cells are
 # legalized and their nets routed again incrementally.
-set block [ord::get_db_block]
-set existing {}
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-join_regions $existing
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT).repair

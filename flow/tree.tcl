@@ -122,32 +122,24 @@ proc ancestor_nets {net} {
     return $free
 }
 
-# Cells that did not exist before join the group of the region that they
-# stand in.
-proc join_regions {existing} {
-    set block [ord::get_db_block]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $existing [$inst getName]] || [$inst getGroup] ne "NULL"} {
+# Repair would otherwise swap tree buffers to LVT to speed up the launch of a
+# critical path, which moved the latency of whole branches by up to 100 ps
+# and broke the balance of the tree. Every cell that drives a clock net is
+# therefore kept out of the repairs after the tree.
+proc protect_clock_tree {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach region [$block getRegions] {
-            foreach boundary [$region getBoundaries] {
-                if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-                    [$block findGroup [$region getName]] addInst $inst
-                    incr joined
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} {
-                break
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+                incr count
             }
         }
     }
-    puts "tree: $joined new cells joined a region"
+    puts "tree: $count clock cells kept out of repair"
 }
 
 # slack, latency and skew at each corner
