@@ -3,9 +3,9 @@ Run records
 ===========
 
 Each row is one flow run that decided something. WNS and TNS are setup
-slack at SS in ``func``, hold is the worst hold slack at SS with ideal clocks
-unless the row says otherwise, and area is the placed standard-cell area
-without taps. The commit is that of the flow scripts, and each record names
+slack at SS in ``func``, hold is the worst hold slack at SS, with ideal clocks
+up to run 13 and propagated clocks from run 14, and area is the placed
+standard-cell area without taps. The commit is that of the flow scripts, and each record names
 the RTL that its runs used.
 
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
@@ -25,4 +25,11 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 12     25f2d2a    place   -0.031      -0.57       -0.006  n/a       n/a    8,026       r02_recipe_repair_engines
 13     25f2d2a    place   -0.031      -0.57       -0.006  n/a       n/a    8,026       r02_recipe_repair_engines
 14     trial      cts     -0.325      -39.0       -0.129  n/a       n/a    n/a         r03_first_clock_tree
+15     trial      cts     -0.300      -35.1       -0.074  n/a       n/a    n/a         r04_clock_tree_repair
+16     trial      cts     -0.489      -19.1       -0.155  n/a       n/a    n/a         r04_clock_tree_repair
+17     1eb0bbf    cts     -0.307      -17.9       -0.050  n/a       n/a    n/a         r04_clock_tree_repair
+18     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r04_clock_tree_repair
+19     trial      cts     -0.320      -14.2       -0.011  n/a       n/a    n/a         r04_clock_tree_repair
+20     trial      cts     -0.274      -8.7        -0.011  n/a       n/a    n/a         r04_clock_tree_repair
+21     trial      cts     -0.161      n/a         n/a     n/a       n/a    n/a         r04_clock_tree_repair
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
