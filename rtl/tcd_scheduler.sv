@@ -54,6 +54,11 @@ module tcd_scheduler #(
 
   logic [5:0] engine_busy [ENGINES][2];
 
+  // Registered forms of the dispatch conditions, loaded with the values that the windows and
+  // reservations take at the same edge, so that the dispatch choice starts from flip-flops.
+  logic [7:0] port_ready;
+  logic       engine_held [ENGINES];
+
   // bank read passes of each port
   logic       backward_active [8];
   logic [7:0] handover;
@@ -104,9 +109,12 @@ module tcd_scheduler #(
   // The scheduler keeps its own registered copy of the cycle counter, equal to it in every cycle,
   // because the counter's fanout spans the die and would otherwise start the dispatch choice late.
   logic [9:0] count;
+  logic [9:0] count_next;
+
+  assign count_next = core_reset ? 10'd0 : cycle_count + 10'd1;
 
   always_ff @(posedge clk)
-    count <= core_reset ? 10'd0 : cycle_count + 10'd1;
+    count <= count_next;
 
   // dispatch choice for this cycle, one-hot so that each port's loads are driven by a single gate
   logic       parity;
@@ -123,10 +131,9 @@ module tcd_scheduler #(
   always_comb begin
     // a port's backward pass holds it for 116 cycles from its dispatch
     for (int port = 0; port < 8; port++)
-      candidate[port] = ready_valid[port][0]
+      candidate[port] = port_ready[port]
                         && (!backward_active[port] || handover[port])
-                        && !ready_start[port][0][0] == bank_phase
-                        && engine_busy[port % ENGINES][parity] == 6'd0;
+                        && !engine_held[port % ENGINES];
 
     // lowest port first
     for (int port = 0; port < 8; port++)
@@ -241,6 +248,7 @@ module tcd_scheduler #(
       end
       open_start[port] <= start;
       write_count[port] <= count_after;
+      port_ready[port] <= queued[0] && !queued_start[0][0] == !count_next[1];
     end
   end
 
@@ -275,15 +283,33 @@ module tcd_scheduler #(
 
   // reservations: a lane with its forward slot for 64 cycles
   always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++)
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      logic [5:0] busy [2];
+
       for (int slot = 0; slot < 2; slot++) begin
+        busy[slot] = engine_busy[engine][slot];
         if (core_reset)
-          engine_busy[engine][slot] <= 6'd0;
+          busy[slot] = 6'd0;
         else if (choose_valid && slot == 32'(parity) && engine == 32'(choose_engine))
-          engine_busy[engine][slot] <= 6'd63;
-        else if (engine_busy[engine][slot] != 6'd0)
-          engine_busy[engine][slot] <= engine_busy[engine][slot] - 6'd1;
+          busy[slot] = 6'd63;
+        else if (busy[slot] != 6'd0)
+          busy[slot] = busy[slot] - 6'd1;
+        engine_busy[engine][slot] <= busy[slot];
       end
+      engine_held[engine] <= busy[count_next[0]] != 6'd0;
+    end
+  end
+
+  // the registered dispatch conditions against the decoded ones
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      for (int port = 0; port < 8; port++)
+        assert (port_ready[port] == (ready_valid[port][0] && !ready_start[port][0][0] == bank_phase))
+          else $error("tcd_scheduler: port %0d ready flag out of step with its queue", port);
+      for (int engine = 0; engine < ENGINES; engine++)
+        assert (engine_held[engine] == (engine_busy[engine][parity] != 6'd0))
+          else $error("tcd_scheduler: engine %0d held flag out of step with its reservation", engine);
+    end
   end
 
   // handover at tau 115, flagged a cycle ahead
