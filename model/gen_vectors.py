@@ -35,6 +35,7 @@ OP_PROTOCOL = 7
 OP_GAP_REPORT = 8
 OP_TEST_MODE = 9
 OP_FABRIC_RESET_IN_ACCESS = 10
+OP_LOCK_HCLK = 11
 OP_END = 15
 
 OKAY = 0
@@ -149,6 +150,9 @@ class Scenario:
         self.ahb(cycle, RESET_IN_ACCESS_CYCLES, dict(op=OP_FABRIC_RESET_IN_ACCESS, address=address, aux=edge | again << 8,
                                                       data=first << 16 | second, counter=address))
         self.enable_changes.append((cycle, cycle + RESET_IN_ACCESS_CYCLES, 0))
+
+    def lock_hclk(self, cycle):
+        self.ahb(cycle, FABRIC_ACCESS_CYCLES, dict(op=OP_LOCK_HCLK))
 
     def after_core_reset(self, release):
         self.ahb(release, AFTER_RESET_CYCLES, dict(op=OP_AFTER_CORE_RESET, address=DROPPED, mask=0xFFFFFFFF, low=0, high=0))
@@ -655,6 +659,15 @@ def reset_fabric():
         for again in range(1, 3):
             scenario.fabric_reset_in_access(cycle, edge, SYMBOLS + 4 * edge, DROPPED, SYMBOLS + 4 * (edge + again), again)
             cycle += RESET_IN_ACCESS_CYCLES
+
+    # The cut reads once more with hclk locked to clk, where every crossing
+    # takes its longest time. The read after hresetn must still end within
+    # 8 hclk cycles while the handshake of the cut read returns to zero.
+    scenario.lock_hclk(cycle)
+    cycle += FABRIC_ACCESS_CYCLES
+    for edge in range(1, 11):
+        scenario.fabric_reset_in_access(cycle, edge, SYMBOLS + 4 * ((edge + 5) % 8), DROPPED, SYMBOLS + 4 * (edge % 8))
+        cycle += RESET_IN_ACCESS_CYCLES
     scenario.end(cycle + 10)
     return scenario
 
