@@ -26,10 +26,12 @@ module tcd_xbar_read #(
 
   logic [37:0] port_backward [8];
   logic [63:0] port_forward [8];
+  logic [7:0]  forward_loaded;
 
   // stage beside the banks, one backward and one forward entry per port
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
+      forward_loaded[port] <= !core_reset && (bank_forward[2*port] || bank_forward[2*port+1]);
       if (bank_backward[2*port] || bank_backward[2*port+1])
         port_backward[port] <= bank_backward[2*port+1] ? bank_data[2*port+1][BACKWARD_WIDTH-1:0]
                                                        : bank_data[2*port][BACKWARD_WIDTH-1:0];
@@ -68,15 +70,25 @@ module tcd_xbar_read #(
     end
   end
 
-  // a forward unit serves only the ports whose number is its engine modulo ENGINES
+  // A forward unit serves only the ports whose number is its engine modulo ENGINES. Its two
+  // passes read on opposite cycles, so at most one of its ports holds a fresh forward entry,
+  // and that entry is taken without decoding the engine's port number.
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       logic [63:0] selected;
       selected = '0;
       for (int port = 0; port < 8; port++)
         if (port % ENGINES == engine)
-          selected |= {64{forward_select[engine] == 3'(port)}} & port_forward[port];
+          selected |= {64{forward_loaded[port]}} & port_forward[port];
       forward_entry[engine] <= selected;
     end
+  end
+
+  // a fresh forward entry belongs to the engine's current token
+  always_ff @(posedge clk) begin
+    if (!core_reset)
+      for (int port = 0; port < 8; port++)
+        assert (!forward_loaded[port] || forward_select[port % ENGINES] == 3'(port))
+          else $error("tcd_xbar_read: forward entry of port %0d outside its engine's token", port);
   end
 endmodule
