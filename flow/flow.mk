@@ -211,14 +211,26 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 		ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) DRC_REPORT=$(FLOW_BUILD)/droute/route_drc.rpt \
 		ANTENNA_REPORT=$(FLOW_BUILD)/droute/antenna.rpt openroad -exit -no_splash flow/droute.tcl)
 
+# timing repair on the extracted routes
+# When the routed design meets setup and hold at both corners the database
+# passes on unchanged.
+ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
+$(eval $(call stage_inputs,eco,flow/eco.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(CTS_SETTINGS)))
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
+		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc.rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna.rpt openroad -exit -no_splash flow/eco.tcl)
+
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).final.def
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).final.v
 FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
-$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(DROUTE_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
+$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(ECO_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_stage,final,final,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
+	$(call run_stage,final,final,INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
 		OUTPUT_NETLIST=$(FINAL_NETLIST) FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 		openroad -exit -no_splash flow/final.tcl)
 
@@ -234,8 +246,14 @@ $(FINAL_GDS): $(FINAL_DB)
 		-rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
-.PHONY: flow-droute flow-final flow-gds
+# picture of the routed layout
+flow-image-routed: $(FINAL_DB)
+	INPUT_DB=$(FINAL_DB) IMAGE_FILE=$(FLOW_BUILD)/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/image.tcl
+
+.PHONY: flow-droute flow-eco flow-final flow-gds flow-image-routed
 flow-droute: $(DROUTE_DB)
+flow-eco: $(ECO_DB)
 flow-final: $(FINAL_DB)
 flow-gds: $(FINAL_GDS)
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 
-# placed layout for the documents
+# layout picture for the documents
 # Supply straps and the top two layers would hide the cells, so only
 # macros, placement regions, standard cells and pins are drawn.
 save_image -width 1000 \

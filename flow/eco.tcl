@@ -1,0 +1,100 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/tree.tcl
+set SIGNOFF_MODE func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+
+# extraction of the routed design
+# The platform has one rules file, so the same parasitics serve both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_FILE)
+}
+report_tree_figures "routed"
+
+set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
+set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
+if {!$setup_miss && !$hold_miss} {
+    puts "eco: no timing miss on the routed design, database passed on unchanged"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
+
+protect_clock_tree
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on the extracted parasitics
+global_route -start_incremental
+if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Cells that the repair left alone are locked while the placement is made
+# legal, so that only new and resized cells move and the routes of the rest
+# stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {100 20}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# routing of the changed nets
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(ANTENNA_REPORT)
+
+# timing after the round
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_FILE)
+}
+report_tree_figures "after eco"
+
+write_db $::env(OUTPUT_DB)
