@@ -128,6 +128,9 @@ Every register is 32 bits wide at a word-aligned address. Fabric registers
 answer with no wait state. Core registers are reached through a four-phase
 handshake into the ``clk`` domain, during which ``ahb_hreadyout`` is low. A
 core register access completes within 8 ``hclk`` cycles of its address phase.
+After an access that ``hresetn`` cut, the next core register access can first
+wait for a cut handshake to return to zero, and it completes within 9
+``hclk`` cycles.
 
 =======  ===========  ======  ======  ========================================================
 offset   name         access  domain  content
