@@ -661,13 +661,21 @@ def reset_fabric():
             cycle += RESET_IN_ACCESS_CYCLES
 
     # The cut reads once more with hclk locked to clk, where every crossing
-    # takes its longest time. The read after hresetn must still end within
-    # 8 hclk cycles while the handshake of the cut read returns to zero.
+    # takes its longest time.
     scenario.lock_hclk(cycle)
     cycle += FABRIC_ACCESS_CYCLES
     for edge in range(1, 11):
         scenario.fabric_reset_in_access(cycle, edge, SYMBOLS + 4 * ((edge + 5) % 8), DROPPED, SYMBOLS + 4 * (edge % 8))
         cycle += RESET_IN_ACCESS_CYCLES
+
+    # Double cuts at the locked phase. With cuts at edges 1 and 3, the read
+    # that follows waits for the first cut read's channel to return to zero,
+    # which gives the longest core access that the interface allows.
+    for edge in range(1, 4):
+        for again in range(1, 3):
+            scenario.fabric_reset_in_access(cycle, edge, SYMBOLS + 4 * (edge + 4), DROPPED,
+                                            SYMBOLS + 4 * ((edge + again + 4) % 8), again)
+            cycle += RESET_IN_ACCESS_CYCLES
     scenario.end(cycle + 10)
     return scenario
 
