@@ -44,10 +44,13 @@ HOLD_MARGIN_PS ?= 10
 HOLD_BUFFER_PERCENT ?= 10
 
 # global routing
+# The platform's derating of 0.25 left 9,798 overflowed edges after the tree,
+# in the crossbar and engine regions, against 264 after placement; 0.10 left
+# 571. Each round of the router's extra iterations takes about a minute.
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_ROUTING_LAYERS ?= M4-M7
-ROUTING_ADJUSTMENT ?= 0.25
-CONGESTION_ITERATIONS ?= 10
+ROUTING_ADJUSTMENT ?= 0.10
+CONGESTION_ITERATIONS ?= 3
 
 # detailed routing
 ROUTE_ITERATIONS ?= 64
