@@ -53,12 +53,20 @@ ROUTING_ADJUSTMENT ?= 0.10
 CONGESTION_ITERATIONS ?= 3
 
 # detailed routing
-ROUTE_ITERATIONS ?= 64
-ANTENNA_ROUNDS ?= 3
+# The first full pass bounds the detailed router to its first iteration and
+# leaves out the antenna and timing rounds after it, each of which routes the
+# design again, so that the whole sign-off sees the layout in one session.
+# Iteration 0 alone took about 40 minutes on 8 threads and left about 115,000
+# violations on a global route of this design.
+ROUTE_ITERATIONS ?= 1
+ANTENNA_ROUNDS ?= 0
+ECO_ROUNDS ?= 0
 
 # final stage and layout stream
-FILL_CELLS ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# The filler placer fills each gap with fillers of its neighbours' flavor.
+FILL_CELLS ?= $(foreach flavor,R L,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
+	DECAPx1_ASAP7_75t_$(flavor) DECAPx2_ASAP7_75t_$(flavor) DECAPx4_ASAP7_75t_$(flavor) \
+	DECAPx6_ASAP7_75t_$(flavor) DECAPx10_ASAP7_75t_$(flavor))
 PHYSICAL_CELLS ?= TAPCELL_ASAP7_75t_R $(FILL_CELLS)
 # The product's two flavors only. The register files have no layout in the
 # platform, so their cells stay empty in the stream.

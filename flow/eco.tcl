@@ -25,6 +25,11 @@ if {!$setup_miss && !$hold_miss} {
     write_db $::env(OUTPUT_DB)
     exit
 }
+if {$::env(ECO_ROUNDS) == 0} {
+    puts "eco: no rounds set, database passed on unchanged"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
 
 protect_clock_tree
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]

@@ -212,13 +212,13 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 		ANTENNA_REPORT=$(FLOW_BUILD)/droute/antenna.rpt openroad -exit -no_splash flow/droute.tcl)
 
 # timing repair on the extracted routes
-# When the routed design meets setup and hold at both corners the database
-# passes on unchanged.
+# When the routed design meets setup and hold at both corners, or ECO_ROUNDS
+# is 0, the database passes on unchanged after its timing is reported.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
 $(eval $(call stage_inputs,eco,flow/eco.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
-	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(CTS_SETTINGS)))
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
-	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
+	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc.rpt \
 		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna.rpt openroad -exit -no_splash flow/eco.tcl)
