@@ -51,6 +51,11 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_ROUTING_LAYERS ?= M4-M7
 ROUTING_ADJUSTMENT ?= 0.10
 CONGESTION_ITERATIONS ?= 3
+# Where overflow is left, the router takes the trunk's non-default rule off
+# one net at a time, and reroutes after each. After the repair at global
+# route its incremental pass did so for over 40 minutes, so the first full
+# pass leaves that repair out.
+ROUTE_REPAIR ?= 0
 
 # detailed routing
 # The first full pass bounds the detailed router to its first iteration and

@@ -25,16 +25,18 @@ protect_clock_tree
 # repair on the routes
 # The repair works at both corners on the routed parasitics. Its cells are
 # legalized and their nets routed again incrementally.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement -max_displacement {1000 300}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT).repair
-estimate_parasitics -global_routing
-report_tree_figures "global route, repaired"
+if {$::env(ROUTE_REPAIR)} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    detailed_placement -max_displacement {1000 300}
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT).repair
+    estimate_parasitics -global_routing
+    report_tree_figures "global route, repaired"
+}
 
 # antenna repair on the guides
 repair_antennas -iterations 3
