@@ -37,3 +37,17 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/inputs.sha256 $(HANDOFF_DIR)/$(DE
 .PHONY: flow-handoff
 flow-handoff: $(HANDOFF_VIEWS)
 	tclsh scripts/check_handoff.tcl $(HANDOFF_VIEWS)
+
+# worst setup and hold paths of each mode at each corner, on the routed
+# parasitics, one session a corner
+PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_BUILD)/paths/$(mode)_$(corner).rpt))
+$(FLOW_BUILD)/paths/%.rpt: $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef
+	@mkdir -p $(@D)
+	INPUT_DB=$(FINAL_DB) SDC_FILE=$(SDC_FILE) MODE=$(word 1,$(subst _, ,$*)) \
+		CORNER=$(call handoff_corner,$(word 2,$(subst _, ,$*))) \
+		SPEF_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef REPORT_FILE=$@ \
+		openroad -exit -no_splash flow/paths.tcl > $@.log 2>&1
+
+.PHONY: flow-paths
+flow-paths: $(PATH_REPORTS)
+	@grep -h "^mode\|^worst\|^tns" $(PATH_REPORTS)
