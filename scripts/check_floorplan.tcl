@@ -194,14 +194,28 @@ set tech [$db getTech]
 if {[$block getMinRoutingLayer] != [[$tech findLayer M2] getRoutingLevel] || [$block getMaxRoutingLayer] != [[$tech findLayer M7] getRoutingLevel]} {
     fail "signal routing layers are levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer], not M2 to M7"
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-        foreach layer [lsort -unique [lmap shape [$wire getShapes] {expr {[$shape isVia] ? [continue] : [[$shape getTechLayer] getName]}}]] {
-            if {$layer ni {M2 M3 M4 M5 M6 M7}} {
-                fail "signal net [$net getName] is routed on $layer"
-                break
+    if {$wire eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set layers {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $segment]} {
+            set shape [$segment cget -shape]
+            if {![$shape isVia]} {
+                dict set layers [[$shape getTechLayer] getName] 1
             }
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {$layer ni {M2 M3 M4 M5 M6 M7}} {
+            fail "signal net [$net getName] is routed on $layer"
+            break
         }
     }
 }
