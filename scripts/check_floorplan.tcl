@@ -33,7 +33,7 @@ proc unbuffered {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
