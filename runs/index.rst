@@ -32,4 +32,7 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 19     trial      cts     -0.320      -14.2       -0.011  n/a       n/a    n/a         r04_clock_tree_repair
 20     trial      cts     -0.274      -8.7        -0.011  n/a       n/a    n/a         r04_clock_tree_repair
 21     trial      cts     -0.161      n/a         n/a     n/a       n/a    n/a         r04_clock_tree_repair
+22     ef6ece5    cts     -0.173      -3.31       +0.010  n/a       n/a    n/a         r05_first_full_pass
+23     d88a4c5    route   -0.277      -17.87      -0.034  536       n/a    n/a         r05_first_full_pass
+24     986fad6    final   -0.369      -41.46      -0.070  536       60410  8,633       r05_first_full_pass
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
