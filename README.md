@@ -8,36 +8,65 @@ decision lanes, exactly 704 core cycles after each symbol arrived. It is one
 flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 900 MHz, with two window engines and 18 SRAM macros.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. It has been taken through synthesis, scan
-insertion, floorplan, power grid, placement and repair. The clock tree,
-routing, GDS and the whole `signoff` run are still to come.
+The design is **not signed off**. The first full pass, `make signoff` from a
+clean checkout, has taken it through the clock tree, routing and the layout
+stream into the whole `signoff` run, which ended SIGNOFF FAIL with 21 checks
+passed and routing, IR drop, DRC, LVS, slack, clocks and electrical failed.
+Every item that failed is now listed in `signoff/pending` with its figure
+and cause. The pass was bounded so that it fits one working session: the
+detailed router ran two iterations, and the repair at global route, the
+antenna rounds and the timing ECO after routing were left out
+(`runs/r05_first_full_pass.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit 9fc6a83. The last two changes before the freeze
+came from the timing reports after the clock tree: registered dispatch
+conditions in the scheduler (commit ef6ece5) and the forward entry selected
+by its fresh flag in the read crossbar (commit 9fc6a83). Their reasons and
+figures are in `runs/r05_first_full_pass.rst`. The synthesized area of the
+frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
+(6,870 um2 of standard cells and 4,307 um2 of macros, a core of
+205.15 x 104.76 um at 52%).
 
 ## Targets and results
 
-The figures come from commit 25f2d2a: the bench figures from `signoff run
---only lock,design,bench,coverage,mutants`, and the physical figures from
-`make flow-timing` (run 13 of `runs/index.rst`), which is placement with
-estimated parasitics and ideal clocks.
+The figures come from run 24 of `runs/index.rst`: `make signoff` from a
+clean checkout, which reached the sign-off run at commit 986fad6 with the
+RTL of commit 9fc6a83 (`runs/r05_first_full_pass.rst`). Timing, power and
+layout figures are those of its `signoff run`. Its own checks are the
+four-state run after reset (pass), the SLVT count on the final layout (0),
+the scan shift simulation through all 16 chains of the final netlist (pass)
+and the floorplan and layer check, which stopped on the routed database with
+a script error and passed once mended and run again by hand on the same
+database (commits 8c21a1c and 31566a2). The run took 4 h 26 min of wall
+clock from its first start, of which 2 h 1 min from the last resume at
+global route to the verdict, and wrote `runs/signoff.csv`.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.031 ns after placement, ideal clocks | open: no tree or routing yet |
-| scan shift | 100 MHz | WNS +5.473 ns after placement | open: no tree or routing yet |
-| hold at SS and FF | slack >= 0 | -5.6 ps at SS, -13.6 ps at FF, before the tree | open: no hold repair yet |
-| SLVT instances | 0 | 0 of 51,724 placed cells (`scripts/count_slvt.tcl`) | met at placement |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.369 ns, 447 endpoints, TNS -41.46 ns | open |
+| scan shift | 100 MHz | setup met at every corner | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | -0.070 ns at SS, -0.042 ns at TT, -0.032 ns at FF | open |
+| slew and capacitance | Liberty and sign-off limits | 2,701 pins over the slew limit at SS, 3 over capacitance | open |
+| clock tree | sign-off's skew and slew limits | port skew 0.118 ns at SS (limit 0.056 ns), clock slew 73 ps at TT (limit 60 ps) | open |
+| SLVT instances | 0 | 0 of 118,346 cells of the final layout, tree and hold buffers included | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
-| placed cells | about 50,000 | 51,724 | ENGINES = 2 by the sizing rule |
+| cells | about 50,000 | 50,071 synthesized, 56,476 placed and routed without taps and fill | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% | met |
-| outline | near 2:1, long east-west | 207.85 x 102.60 um core | met |
-| static IR drop | 3% per rail | not run | open |
-| DRC and LVS | clean | not run | open |
-| coverage | 90% of lines and branches | 100% and 99.7% | met |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | met |
+| starting utilization | 52% | 52.0% at the floorplan, 60.2% placed and routed | met |
+| outline | near 2:1, long east-west | 205.15 x 104.76 um core | met |
+| static IR drop | 3% per rail | 10.4% on VSS and 9.4% on VDD, worst at the bank register files | open |
+| DRC | clean | 28 rules fail on the 53 of 264 windows sampled, and the router's 60,410 violations | open |
+| LVS | clean | 403 shorts, 3 shapes missing from the GDS | open |
+| equivalence, gate simulation, crossings | pass | pass | met |
+| power on the bench's workload | reported | 153.8 mW | no limit set |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
 The requirements name 19 macros for the planned three engines. The plan sets
 the engine count to the one whose placed count comes nearest 50,000 cells.
@@ -53,49 +82,76 @@ and it was removed (finding D2 of `doc/design_review.rst`).
 ## Status
 
 Closed: the specification, interface and microarchitecture documents, the
-reference model, the RTL of every unit, the self-checking bench with twelve
-runs, the four-state check after reset, the function part of the sign-off
-(lock, design, bench, coverage, mutants), the SLVT-free library set-up, the
-constraints of both modes, the flow through placement with its floorplan,
-power grid, scan stitching and checks, and the scan shift simulation through
-all 16 chains of the placed netlist.
+reference model, the RTL of every unit (frozen), the self-checking bench with
+twelve runs, the four-state check after reset, the function part of the
+sign-off with coverage and mutants in CI, the SLVT-free library set-up, the
+constraints of both modes, the flow from synthesis to GDS and the hand-off
+views, the scan shift simulation through all 16 chains, and one whole
+sign-off run of the routed layout.
 
 Open:
 
-- clock tree, routing, antenna repair, fill and GDS, and the whole `signoff`
-  run with its timing, power, IR drop, DRC, LVS, equivalence and crossing
-  checks. The clock-tree and global-route stages exist (`make flow-cts`,
-  `make flow-route`), but their first trial missed setup by 325 ps and left
-  1,000 hold misses at FF (`runs/r03_first_clock_tree.rst`);
-- hold repair (hold misses by up to 14 ps at FF before the tree, at the bank
-  registers that feed the macros);
-- the hand-off views (LEF, Liberty, netlist, SPEF, SDC and GDS);
-- the read crossbar still joins every bank to every recursion unit, although
-  a pass only ever needs its own engine's ports;
-- the mutant draw passes the all-modules bar with two mutants to spare, and
-  another draw (`--seed 2`) fell one short on an earlier version of the RTL.
+- setup at SS (-0.369 ns, 447 endpoints). The worst paths select the
+  engines' `alpha_start` registers through a slew buffer chain and hold
+  buffers on the shared mux outputs, where hold repair mended short paths
+  from other registers. The first full pass ran no repair after the tree;
+- hold at every corner (190 to 264 endpoints in each mode, mostly scan
+  hops), slew (2,701 pins at SS) and capacitance (3 pins), and the clock
+  port skew and clock slew that sign-off holds;
+- routing: the global route leaves 536 overflowed edges at a derating of
+  0.10, because the tree stage's hold buffers, clock nets and restitched
+  scan hops crowd the crossbar and engine regions. The detailed router ran
+  two iterations and left 60,410 violations, so DRC and LVS fail. Where
+  overflow is left, the global router removes the clock trunk's
+  non-default rule one net at a time, which made its repair pass too slow
+  for this pass;
+- the three shapes that LVS finds missing from the GDS are not yet traced;
+- static IR drop of 10.4% on VSS and 9.4% on VDD against 3%, worst at the
+  bank register files, whose supply path from the M9 bump points has not
+  been studied;
+- the read crossbar still decodes port numbers for the backward units, and
+  joins every bank to every recursion unit, although a pass only ever needs
+  its own engine's ports;
+- two mutants survive: bit 29 of a symbol counter, which no short run can
+  reach, and a redundant term of the merge unit's clock-gate enable;
+- the layer part of the floorplan check, rewritten for routed wires, has not
+  yet been seen to fail on a bad input;
+- `make signoff` was stopped twice at global route for changes to that
+  stage's settings, and resumed in the same clone, so no run has yet gone
+  from a clean checkout to a verdict without a stop.
 
 ## Using the repository
 
 Required tools, as installed on the build machine: `signoff` (the project's
-sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `.ci/run` installs the few system
-packages that it needs and runs the test command.
+sign-off command; only its SIGNOFF PASS signs the block off), Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+`.ci/run` installs the few system packages that it needs and runs the test
+command.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench, four-state check, the function part of the sign-off, the flow through placement and scan stitching with its checks, the scan shift simulation, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, bench, four-state check, the function part of the sign-off with coverage and mutants, the flow through placement and scan stitching with its checks, the scan shift simulation, and `signoff run --early` on the placed database |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS, the hand-off views, the four-state check, the project's own checks on the routed design and the whole `signoff run`; `RECORD=--record` renews `runs/signoff.csv` |
 | `make bench` | every bench run in Verilator |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make flow-timing` | the flow to repaired placement and its timing reports in both modes |
-| `make flow-image` | the picture of the placed layout |
-| `make scan-sim` | the scan shift simulation through every chain |
+| `make flow-cts-timing` | the clock trees, their repair and the timing after them |
+| `make flow-gds` | the flow to routing, fill and the layout stream |
+| `make flow-handoff` | LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of each mode |
+| `make final-checks` | floorplan and layer check, SLVT count and scan shift on the routed design |
+| `make flow-image`, `make flow-image-routed` | pictures of the placed and the routed layout |
+| `make scan-sim` | the scan shift simulation through every chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
 
-Build results go to `build/`, which each clone creates for itself.
+Coverage is part of `make ci`: the `coverage` check of `signoff` holds the
+bench to 90% of lines and 90% of branches of the RTL, with no exclusions.
+
+Build results go to `build/`, which each clone creates for itself. The
+settings of each flow stage are in `flow/config.mk`, and a stage runs again
+only when the content of its inputs or settings changes.
 
 The specification is `doc/plan.rst`, the interface `doc/interface.rst`, the
-unit boundaries and their timing `doc/units.rst`, the integration notes
-`doc/integration.rst` and the review record `doc/design_review.rst`. Run
-records are in `runs/`.
+unit boundaries and their timing `doc/units.rst`, the integration notes and
+the hand-off views `doc/integration.rst` and the review record
+`doc/design_review.rst`. Run records are in `runs/`.
