@@ -108,6 +108,17 @@ shared mux output (``runs/r24_paths.txt``). The worst hold misses are scan
 hops into the merge unit, which hold repair after routing would have
 mended.
 
+The sign-off run of ``make signoff`` ended as follows, 2 h 1 min after the
+last resume and 4 h 26 min after the first start::
+
+    SIGNOFF FAIL racer_tcd (not signed off): 21 passed; failed: routing, ir,
+    drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every failed item now has its row in ``signoff/pending``, which did not yet
+exist in the clone, so the run's verdict is FAIL rather than OPEN. The same
+run wrote ``runs/signoff.csv``.
+
 Results
 =======
 
