@@ -139,6 +139,7 @@ command.
 | `make flow-cts-timing` | the clock trees, their repair and the timing after them |
 | `make flow-gds` | the flow to routing, fill and the layout stream |
 | `make flow-handoff` | LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of each mode |
+| `make flow-paths` | the worst setup and hold paths of each mode at SS and FF on the hand-off SPEF |
 | `make final-checks` | floorplan and layer check, SLVT count and scan shift on the routed design |
 | `make flow-image`, `make flow-image-routed` | pictures of the placed and the routed layout |
 | `make scan-sim` | the scan shift simulation through every chain of the placed netlist |
