@@ -75,6 +75,11 @@ CLOCK_ROUTING_LAYERS ?= M4-M7
 ROUTING_ADJUSTMENT ?= 0.15
 CONGESTION_ITERATIONS ?= 30
 ROUTE_REPAIR ?= 1
+# The incremental routes after the repairs of the route and ECO stages run
+# on one thread, and with the router's default of fifty iterations against
+# overflow one had not ended after 50 minutes (run 37). Their iterations are
+# bounded, and what overflow is left is reported.
+REPAIR_ROUTE_ITERATIONS ?= 5
 
 # detailed routing
 # The router runs to its own end, with one antenna round after it, and the

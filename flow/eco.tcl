@@ -95,7 +95,7 @@ foreach net [dict values $changed] {
     }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATIONS) -allow_congestion -verbose
 
 # routing of the changed nets
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)

@@ -201,13 +201,15 @@ $(FLOW_BUILD)/cts_timing/%.rpt: $(FLOW_BUILD)/cts_timing/inputs.sha256
 
 # global routing
 ROUTE_DB := $(FLOW_BUILD)/route/$(DESIGN).route.odb
+GLOBAL_ROUTE_DB := $(FLOW_BUILD)/route/$(DESIGN).groute.odb
 $(eval $(call stage_inputs,route,flow/route.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(CTS_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(CONGESTION_ITERATIONS) \
-	$(ROUTE_REPAIR) $(CTS_SETTINGS)))
+	$(REPAIR_ROUTE_ITERATIONS) $(ROUTE_REPAIR) $(CTS_SETTINGS)))
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,route,route,INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
-		ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ROUTE_REPAIR=$(ROUTE_REPAIR) CONGESTION_REPORT=$(FLOW_BUILD)/route/congestion.rpt \
+		ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) ROUTE_REPAIR=$(ROUTE_REPAIR) \
+		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) CONGESTION_REPORT=$(FLOW_BUILD)/route/congestion.rpt \
 		GUIDE_FILE=$(FLOW_BUILD)/route/$(DESIGN).guide openroad -exit -no_splash flow/route.tcl)
 
 # picture of the global route's congestion
@@ -216,7 +218,7 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # save_image is filled only in a session with the GUI.
 CONGESTION_MAP := $(FLOW_BUILD)/route/congestion.png
 $(CONGESTION_MAP): $(ROUTE_DB) flow/congestion_map.py
-	$(call run_stage,route,congestion,openroad -python -exit -no_splash flow/congestion_map.py $(ROUTE_DB) $@)
+	$(call run_stage,route,congestion,openroad -python -exit -no_splash flow/congestion_map.py $(GLOBAL_ROUTE_DB) $@)
 
 .PHONY: flow-tree flow-cts flow-cts-timing flow-route
 flow-tree: $(CTS_TREE_DB)
@@ -242,9 +244,11 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 # reported.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
 $(eval $(call stage_inputs,eco,flow/eco.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
-	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(CTS_SETTINGS)))
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
+	$(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) \
+		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc.rpt \
 		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna.rpt openroad -exit -no_splash flow/eco.tcl)

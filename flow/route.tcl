@@ -34,6 +34,12 @@ global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_re
 estimate_parasitics -global_routing
 report_tree_figures "global route"
 
+# The global route is saved for its congestion picture and for reading. The
+# repair below must run in this session, because an incremental route on
+# routes read back from a database stopped with GRT-0228 (an edge usage of
+# 65535), even after the nets had been routed again.
+write_db $::env(GLOBAL_ROUTE_DB)
+
 protect_clock_tree
 
 # Clock gates stay open to the repairs, which must buffer their enable nets
@@ -55,7 +61,8 @@ if {$::env(ROUTE_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     detailed_placement -max_displacement {1000 300}
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT).repair
+    global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATIONS) -allow_congestion -verbose \
+        -congestion_report_file $::env(CONGESTION_REPORT).repair
     estimate_parasitics -global_routing
     report_tree_figures "global route, repaired"
 }
