@@ -277,12 +277,11 @@ $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 # units is half the M1 to M3 width), and the stream fails if KLayout still
 # joins a wire.
 STREAM_DEF := $(FLOW_BUILD)/final/$(DESIGN).stream.def
-$(FINAL_GDS): $(FINAL_DB)
+$(FINAL_GDS): $(FINAL_DB) flow/stream_def.py
 	@lefs=$$(echo 'source $(PLATFORM_VIEWS); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh); \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(FLOW_BUILD)/final/klayout.lyt --lef-files $$lefs --reference-dir $(FLOW_BUILD)/final --use-relative-paths
-	perl -0777 -pe 's{^NETS .*?^END NETS}{$$& =~ s{\(\s*(\S+)\s+(\S+)\s*\)\s+\K\(\s*(\S+)\s+(\S+)\s+0\s*\)(?=\s+NEW\s|\s*;)}{my ($$from, $$to) = $$4 eq "*" ? ($$1, $$3) : $$3 eq "*" ? ($$2, $$4) : ("*", "*"); $$from ne "*" && $$to ne "*" && abs($$to - $$from) < 9 ? "" : $$&}gser}gmse' \
-		$(FINAL_DEF) > $(STREAM_DEF)
+	python3 flow/stream_def.py $(FINAL_DEF) $(STREAM_DEF)
 	$(call run_stage,final,stream,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
 		-rd in_def=$(STREAM_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
