@@ -48,10 +48,15 @@ detailed_placement -max_displacement {1000 300}
 # dummy loads are left out, since the branches are padded after the tree.
 # Buffers are kept off the macros, which legalization otherwise moved them
 # out of by up to 35 um.
+# The clock gates are clustered with the registers as plain sinks. Otherwise
+# the builder gave the free registers a tree of their own behind eight delay
+# buffers at the port, so that a path between a gated and a free register or
+# a macro shared no clock cell below the port, and the derates took 32 ps of
+# hold at FF from each such path (2,602 hold buffers against 1,070, run 40).
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -obstruction_aware -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets \
-    -dont_use_dummy_load -apply_ndr none
+    -dont_use_dummy_load -apply_ndr none -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 # tree cells as built
