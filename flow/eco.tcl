@@ -8,11 +8,10 @@ read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 
-# extraction of the routed design
-# The platform has one rules file, so the same parasitics serve both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
+# parasitics of the routed design
+# The routes are extracted in a session of their own, because extraction
+# drops the router's patch wires from the database. Run 41's database,
+# written after it, carried 27,000 minimum area markers of the sign-off.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF_FILE)
 }
@@ -102,12 +101,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAY
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(ANTENNA_REPORT)
 
+write_db $::env(OUTPUT_DB)
+
 # timing after the round
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF_FILE)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF_FILE)
 }
 report_tree_figures "after eco"
-
-write_db $::env(OUTPUT_DB)

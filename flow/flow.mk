@@ -243,10 +243,12 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 # With ECO_ROUNDS at 0, the database passes on unchanged after its timing is
 # reported.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
-$(eval $(call stage_inputs,eco,flow/eco.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
+$(eval $(call stage_inputs,eco,flow/eco.tcl flow/extract.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
 	$(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,extract,INPUT_DB=$(DROUTE_DB) SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef \
+		openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) \
 		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
