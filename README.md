@@ -10,15 +10,15 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. The last whole sign-off run is still that
-of the first full pass (run 24), which ended SIGNOFF FAIL with 21 checks
-passed and routing, IR drop, DRC, LVS, slack, clocks and electrical failed
-(`runs/r05_first_full_pass.rst`). Every item that failed stands in
-`signoff/pending` with its figure and cause. Since then the clock tree, the
-supply grid, the global route and the hand-off views have been rebuilt and
-measured stage by stage (runs 25 to 38), but no routed layout of the new flow
-has yet been through `signoff`. The section on closure below gives those
-figures.
+The design is **not signed off**. The last sign-off run is that of run 41
+(`runs/r09_routed_flow.rst`), the first routed layout of the rebuilt tree and
+grid. It ran the committed flow of commit 63f16e0 with two exceptions stated
+in the record: the detailed route was bounded at 20 iterations, and the ECO
+stage ran no round. It ended SIGNOFF FAIL with 21 checks passed, and the IR
+drop, clock skew and slew, capacitance and GDS checks that run 24 failed now
+pass. Setup, hold, slew, DRC, LVS and routing still fail, and each stands in
+`signoff/pending` with its figure and cause. No `make signoff` from a clean
+checkout has been run on the current flow.
 
 ## RTL freeze
 
@@ -33,38 +33,36 @@ frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
 
 ## Targets and results
 
-The figures come from run 24 of `runs/index.rst`: `make signoff` from a
-clean checkout, which reached the sign-off run at commit 986fad6 with the
-RTL of commit 9fc6a83 (`runs/r05_first_full_pass.rst`). Timing, power and
-layout figures are those of its `signoff run`. Its own checks are the
-four-state run after reset (pass), the SLVT count on the final layout (0),
-the scan shift simulation through all 16 chains of the final netlist (pass)
-and the floorplan and layer check, which stopped on the routed database with
-a script error and passed once mended and run again by hand on the same
-database (commits 8c21a1c and 31566a2). The run took 4 h 26 min of wall
-clock from its first start, of which 2 h 1 min from the last resume at
-global route to the verdict, and wrote `runs/signoff.csv`.
+The figures come from run 41 of `runs/index.rst`: the flow of commit 63f16e0
+on the frozen RTL of commit 9fc6a83, from the placement of run 38, with the
+detailed route bounded at 20 iterations on make's command line and
+`ECO_ROUNDS=0`, followed by the whole `signoff run` (SIGNOFF FAIL). The
+own checks of `make final-checks` on the same layout passed: the floorplan
+and scan check (61.1% placed, regions 43.8 to 59.6%, 9,333 scan flops on 16
+chains) and the SLVT count (0 of 121,898 cells). The scan shift simulation of
+the final netlist was not run. Function figures are those of the sign-off's
+bench, coverage and mutants checks in the same run.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.369 ns, 447 endpoints, TNS -41.46 ns | open |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.091 ns, 147 endpoints, TNS -3.05 ns, no ECO round | open |
 | scan shift | 100 MHz | setup met at every corner | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | -0.070 ns at SS, -0.042 ns at TT, -0.032 ns at FF | open |
-| slew and capacitance | Liberty and sign-off limits | 2,701 pins over the slew limit at SS, 3 over capacitance | open |
-| clock tree | sign-off's skew and slew limits | port skew 0.118 ns at SS (limit 0.056 ns), clock slew 73 ps at TT (limit 60 ps) | open |
-| SLVT instances | 0 | 0 of 118,346 cells of the final layout, tree and hold buffers included | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | -0.008 ns at FF in shift, 5 endpoints; met in func | open |
+| slew and capacitance | Liberty and sign-off limits | 736 pins over the slew limit at SS, none over capacitance | open |
+| clock tree | sign-off's skew and slew limits | port skew 0.041 ns at SS (limit 0.056 ns), clock slew 40 ps at TT (limit 60 ps) | met |
+| SLVT instances | 0 | 0 of 121,898 cells of the final layout, tree and hold buffers included | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
-| cells | about 50,000 | 50,071 synthesized, 56,476 placed and routed without taps and fill | ENGINES = 2 by the sizing rule |
+| cells | about 50,000 | 50,071 synthesized, 49,916 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% at the floorplan, 60.2% placed and routed | met |
-| outline | near 2:1, long east-west | 205.15 x 104.76 um core | met |
-| static IR drop | 3% per rail | 10.4% on VSS and 9.4% on VDD, worst at the bank register files | open |
-| DRC | clean | 28 rules fail on the 53 of 264 windows sampled, and the router's 60,410 violations | open |
-| LVS | clean | 403 shorts, 3 shapes missing from the GDS | open |
+| starting utilization | 52% | 52.0% at the floorplan, 61.1% placed and routed | met |
+| outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
+| static IR drop | 3% per rail | 1.22% on VSS and 1.10% on VDD | met |
+| DRC | clean | 5 rules fail on the 53 of 264 windows sampled, and the router's 71 violations | open |
+| LVS | clean | 3 shorts, no open, GDS complete | open |
 | equivalence, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 153.8 mW | no limit set |
+| power on the bench's workload | reported | 156.5 mW | no limit set |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
@@ -93,49 +91,56 @@ sign-off run of a routed layout.
 
 | item | before (run 24) | now | run |
 |---|---|---|---|
-| spread of `clk` register latency at SS after the tree | 553.1 to 701.5 ps (148 ps) | 576.9 to 644.5 ps (68 ps) | 29, `runs/r07_balanced_tree.rst` |
-| largest move of a tree cell in legalization | 35 um | 7.6 um | 29 |
-| setup at SS after the repair of the tree stage | -0.161 ns | -0.006 ns | 29 |
-| hold buffers of the tree stage, func and shift | 1,581 and 306 | 2,602 and 177 | 29 |
-| overflowed edges of the global route | 536 at a derating of 0.10 | 0 at 0.15 | 36, 37 |
-| setup at SS after the repair at global route | -0.277 ns, no repair | -0.063 ns, 44 endpoints | 37 |
-| static IR drop, VDD and VSS | 9.4% and 10.4% (sign-off) | 1.10% and 1.15% (own estimate before routing) | 32, `runs/r08_supply_grid.rst` |
+| spread of `clk` register latency at SS after the tree | 553.1 to 701.5 ps (148 ps) | 493.5 to 546.4 ps (53 ps) | 40, `runs/r09_routed_flow.rst` |
+| spread of `clk` register latency at SS, routed | 203 ps | 483.1 to 576.6 ps (94 ps) | 41 |
+| hold buffers of the tree stage, func and shift | 1,581 and 306 | 1,070 and 89 | 40 |
+| hold buffers of the repair at global route | none | 0 | 40 |
+| overflowed edges of the global route | 536 at a derating of 0.10 | 0 at 0.15, in 1 min 42 s | 40 |
+| setup at SS after the repair at global route | -0.277 ns, no repair | -0.011 ns, TNS -0.08 ns | 40 |
+| detailed route violations | 60,410 after 2 iterations | 71 after 20 | 41 |
+| static IR drop, VDD and VSS, sign-off | 9.4% and 10.4% | 1.10% and 1.22% | 41, `runs/r08_supply_grid.rst` |
+| port skew at SS, clock slew at TT | 0.118 ns, 73 ps | 0.041 ns, 40 ps | 41 |
+| LVS shorts | 403 | 3 | 41 |
 | timing model against netlist and SPEF | up to 68 ps optimistic | within 2 ps, but the symbol inputs' hold up to 8.2 ps optimistic | 24's views, `runs/r06_handoff_views.rst` |
 
-The tree now clones large clock gates by location, pads early branches up
-to the latest leaf, and stitches the scan chains a clock leaf at a time,
-and the placement regions stop being fences after global placement. The
-grid has M8 straps over every rail and over the register files' stripes, and
-the integration notes now require the chip to feed it from Pad straps every
-25 um. The hold buffers did not fall: with about 600 ps of insertion delay,
-the 5% derates on unshared clock paths take more hold margin than short paths
-between branches have.
+The tree clones large clock gates by location, clusters the gates with the
+registers so that gated and free branches share the tree below the port,
+pads early branches up to the latest leaf, and stitches the scan chains a
+clock leaf at a time. The placement regions stop being fences after global
+placement. The grid has M8 straps over every rail and over the register
+files' stripes, and the integration notes require the chip to feed it from
+Pad straps every 25 um. The repair at global route runs in the session of
+the global route, with the incremental route after it bounded.
 
 Closed since run 24: the outline is fixed at the frozen RTL's core by the
 locked die area goal; the merge unit's clock-gate term that survived the
 mutants is proved redundant (`scripts/prove_merge_gate.sby`,
 `runs/mutant_survivors.rst`); the layer check is seen to fail on a routed
 database with a signal wire on M9 (`tests/cases/signal_on_m9.sh`,
-`runs/layer_check_case.rst`); the hand-off check is seen to fail on a pin on
-a wrong edge; the timing models are written late and early per corner with
-the derates in them; and the global route's congestion picture is drawn from
-the router's own GCell data (`runs/congestion_map.rst`).
+`runs/layer_check_case.rst`); the three M2 wire ends that the stream cut
+short are streamed (`runs/gds_shapes.rst`); the hand-off check is seen to
+fail on a pin on a wrong edge; the timing models are written late and early
+per corner with the derates in them; and the global route's congestion
+picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- a routed layout of the new flow, and one `make signoff` from a clean
-  checkout without a stop, which has not been run;
-- the detailed route to zero violations, the ECO on the extracted routes,
-  and with them DRC, LVS and the three GDS shapes of run 24;
-- hold buffers (2,779 against a few hundred aimed at), and the free
-  registers, which arrive 34 ps after the gated ones on average;
-- hold at global route: with a setup margin of 50 ps the repair mended 3 of
-  1,209 endpoints and left -41.6 ps, because the short and the long paths
-  meet at the same pins; and the incremental global route after the repair,
-  which ran on one thread for over 30 minutes without ending (run 37);
+- one `make signoff` from a clean checkout of the current flow, with the
+  detailed route unbounded and the ECO round on, which has not been run;
+- the detailed route's last violations: M6 spacing at the two stores'
+  columns of supply stacks (about 40) and single vias onto the M3 pads of
+  rail stacks (about 25), which the router does not clear in any iteration;
+- the ECO stage wrote its database after an extraction, which drops the
+  router's patch wires; the sign-off's routing check names that as the cause
+  of run 41's 27,000 minimum area markers, and it may also explain the via
+  enclosure and corner spacing markers of the deck; the flow now extracts in
+  a session of its own, which has not yet been through a whole sign-off run;
+- setup (-0.091 ns), hold in shift (-0.008 ns) and 736 slew pins at SS on
+  the extracted routes, which the ECO round is to repair;
+- the `clk` latency spread after routing (94 ps at SS, 60 ps aimed at), and
+  the hold buffers (1,159 at the tree stage against a few hundred aimed at);
 - the trunk's non-default rule, which the tree stage assigns and the route
-  stage takes off, because the global router's overflow loop removed it one
-  net at a time;
+  stage takes off;
 - the symbols counter's bit 29, a mutant that no bench run within the
   sign-off's 40 s can reach, and which the bench may not load from inside
   the design;
