@@ -10,6 +10,9 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed.png)
 
+The picture is the routed layout of run 41, and
+`runs/r40_congestion.png` the global route's congestion of run 40.
+
 The design is **not signed off**. The last sign-off run is that of run 41
 (`runs/r09_routed_flow.rst`), the first routed layout of the rebuilt tree and
 grid. It ran the committed flow of commit 63f16e0 with two exceptions stated
