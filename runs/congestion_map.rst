@@ -18,7 +18,8 @@ full GCell reads 100% and only an overflowed one reads more. Overflowed
 edges are ringed, macros are outlined in grey and placement regions in cyan.
 Since commit 952468d, ``make flow-route`` writes the picture to
 ``build/racer_tcd/route/congestion.png`` after the route stage, in about 5 s,
-and prints its summary lines.
+and prints its summary lines. Since commit 66e73f3 it is drawn from the global
+route as written before the repair, ``racer_tcd.groute.odb``.
 
 .. image:: r24_congestion.png
 
