@@ -52,6 +52,7 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 39     66e73f3    route   -0.030      -0.53       +0.020  0         n/a    n/a         r09_routed_flow
 40     63f16e0    route   -0.011      -0.08       +0.013  0         n/a    n/a         r09_routed_flow
 41     63f16e0    final   -0.091      -3.05       -0.001  0         71     n/a         r09_routed_flow
+42     23b8631    final   n/a         n/a         n/a     0         71     n/a         r09_routed_flow
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
 
 The hand-off views written from run 24's database, and the checks of their

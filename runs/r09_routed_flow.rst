@@ -1,5 +1,5 @@
 ===============================================================
-Runs 39 to 41: route stage, shared clock tree, detailed routing
+Runs 39 to 42: route stage, shared clock tree, detailed routing
 ===============================================================
 
 These runs took the committed flow past global routing for the first time
@@ -8,7 +8,8 @@ since the tree and the grid were rebuilt. All use the frozen RTL (commit
 and 12 to 14 threads. Run 39 routed run 38's tree with the route stage of
 commit 66e73f3. Run 40 built the tree again with the gates clustered among
 the registers (the commands of commit 63f16e0) and routed it with the same
-route stage. Run 41 is run 40's detailed route, ECO and sign-off.
+route stage. Run 41 is run 40's detailed route, ECO and sign-off, and run 42
+the same layout written without the extraction that dropped its patches.
 
 Route stage
 ===========
@@ -170,9 +171,32 @@ not report, most of them minimum area on M2 to M6 (19,428 on M2), and notes
 that no wire of the database has a patch. The ECO stage had extracted the
 routes and then written the database, and extraction drops the router's
 patch wires. The stage now extracts in a session of its own and writes the
-database before extracting again for its report. Whether the DRC deck's
-V1.M2.EN.2 (11,840) and corner spacing markers come from the same cause was
-not checked in this run.
+database before extracting again for its report (run 42, below).
+
+Run 42: patch wires kept
+========================
+
+Run 42 passed run 41's detailed route through the ECO stage of commit
+23b8631, which extracts in a session of its own, again with
+``ECO_ROUNDS=0``, and then through the final stage and the stream. The
+stream dropped 3 wire stubs instead of 13, since the others were patches.
+``signoff run --only routing,drc,lvs`` on that layout gave:
+
+=================================  ==========================  ==========================
+item                               run 41                      run 42
+=================================  ==========================  ==========================
+DRC rules failing, 53 windows      5 (V1.M2.EN.2 11,840)       0
+routing rule items failing         20 (minimum area 27,315)    4
+routing shorts                     23                          23
+LVS shorts                         3                           3
+=================================  ==========================  ==========================
+
+The four routing items left are the M6 spacings at the stores' stacks (40),
+the shorts and spacings onto the M3 pads of rail stacks (24 and 6) and one
+M6 short at engine 1's store, all of them among the router's 71 markers. The
+deck's markers, the minimum area and the corner spacing markers all came
+from the dropped patches. The ``drc:rule/*`` row was removed from
+``signoff/pending``. The other checks were not run on run 42's layout.
 
 What was not run or not met
 ===========================

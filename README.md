@@ -20,7 +20,10 @@ in the record: the detailed route was bounded at 20 iterations, and the ECO
 stage ran no round. It ended SIGNOFF FAIL with 21 checks passed, and the IR
 drop, clock skew and slew, capacitance and GDS checks that run 24 failed now
 pass. Setup, hold, slew, DRC, LVS and routing still fail, and each stands in
-`signoff/pending` with its figure and cause. No `make signoff` from a clean
+`signoff/pending` with its figure and cause. Run 42 wrote the same layout
+without an extraction before the database, which had dropped the router's
+patch wires, and `signoff run --only routing,drc,lvs` then found no DRC rule
+failing and 4 routing rule items (20 before). No `make signoff` from a clean
 checkout has been run on the current flow.
 
 ## RTL freeze
@@ -62,7 +65,7 @@ bench, coverage and mutants checks in the same run.
 | starting utilization | 52% | 52.0% at the floorplan, 61.1% placed and routed | met |
 | outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
 | static IR drop | 3% per rail | 1.22% on VSS and 1.10% on VDD | met |
-| DRC | clean | 5 rules fail on the 53 of 264 windows sampled, and the router's 71 violations | open |
+| DRC | clean | 5 rules fail on the 53 of 264 windows sampled in run 41, none in run 42; the router's 71 violations | open |
 | LVS | clean | 3 shorts, no open, GDS complete | open |
 | equivalence, gate simulation, crossings | pass | pass | met |
 | power on the bench's workload | reported | 156.5 mW | no limit set |
@@ -101,6 +104,7 @@ sign-off run of a routed layout.
 | overflowed edges of the global route | 536 at a derating of 0.10 | 0 at 0.15, in 1 min 42 s | 40 |
 | setup at SS after the repair at global route | -0.277 ns, no repair | -0.011 ns, TNS -0.08 ns | 40 |
 | detailed route violations | 60,410 after 2 iterations | 71 after 20 | 41 |
+| DRC rules failing on the sampled windows | 28 | 0 | 42 |
 | static IR drop, VDD and VSS, sign-off | 9.4% and 10.4% | 1.10% and 1.22% | 41, `runs/r08_supply_grid.rst` |
 | port skew at SS, clock slew at TT | 0.118 ns, 73 ps | 0.041 ns, 40 ps | 41 |
 | LVS shorts | 403 | 3 | 41 |
@@ -133,11 +137,8 @@ Open:
 - the detailed route's last violations: M6 spacing at the two stores'
   columns of supply stacks (about 40) and single vias onto the M3 pads of
   rail stacks (about 25), which the router does not clear in any iteration;
-- the ECO stage wrote its database after an extraction, which drops the
-  router's patch wires; the sign-off's routing check names that as the cause
-  of run 41's 27,000 minimum area markers, and it may also explain the via
-  enclosure and corner spacing markers of the deck; the flow now extracts in
-  a session of its own, which has not yet been through a whole sign-off run;
+- the ECO stage's fix for the dropped patch wires (run 42) has been through
+  the routing, DRC and LVS checks only, not a whole sign-off run;
 - setup (-0.091 ns), hold in shift (-0.008 ns) and 736 slew pins at SS on
   the extracted routes, which the ECO round is to repair;
 - the `clk` latency spread after routing (94 ps at SS, 60 ps aimed at), and
