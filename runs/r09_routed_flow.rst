@@ -213,4 +213,8 @@ What was not run or not met
 - The M6 markers at the stores and the M3 shorts onto rail stacks remain.
 - The ``clk`` registers spread over 94 ps at SS once routed, against the
   60 ps aimed at. Port skew passes, because the port registers lie within
-  41 ps of the mean.
+  41 ps of the mean. The latency table by unit and by clock-gate branch of
+  run 41, ``runs/r41_routed_latency.txt``, has the latest leaves behind the
+  top level's gates ``_4577_`` and ``_4581_`` and their clones, 564 to
+  577 ps, about 45 ps after the mean, and the earliest in ``bmu0``,
+  ``bmu1`` and the banks at 483 to 487 ps.
