@@ -27,15 +27,17 @@ own, reading that database, stopped twice in the first setup pass::
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (221, 185) usage=65535 limit=3300
 
-The routes read back from a database carry no edge usage, so ripping up a
-net took the usage below zero. Routing the nets again in the new session did
+The usage of 65535 reads as an edge usage taken below zero, as if the
+routes read back from the database had not been counted on the edges before
+a net was ripped up. That was inferred from the message, not traced in the
+router. Routing the nets again in the new session did
 not help, so the repair stays in the session of the global route.
 
 With the grid of run 32, whose stacks leave more of M3, M5 and M7 to the
 signals, the global route of run 39 needed 1 min 17 s and left no
 overflowed edge. The whole route stage took 14 minutes. The congestion
 picture of run 40 is ``runs/r40_congestion.png``. The fullest vertical edges
-lie in ``bmu0`` on the west side, and the fullest horizontal edges over the
+lie in the branch metric units' region on the west side, and the fullest horizontal edges over the
 macros, where M2 to M4 are blocked.
 
 Shared clock tree
