@@ -161,6 +161,64 @@ foreach net_name {VDD VSS} {
     puts "grid: $net_name, $removed rail stacks removed beside macro stripes"
 }
 
+# narrow rail stacks on M3
+# A rail stack's M2 to M4 vias were four cuts wide, so its M3 pad of 370 nm
+# covered ten M3 tracks at every rail of its net along the strap. The router
+# left 25 shorts and 6 spacings onto these pads (run 41). Below M4 each stack
+# keeps only its two middle cuts, and its pads keep the enclosures of the
+# original via. A stack carries a few microamperes, so the drop through it
+# hardly changes.
+proc inner_cut_via {block via} {
+    set name [$via getName]_inner
+    set inner [$block findVia $name]
+    if {$inner ne "NULL"} {
+        return $inner
+    }
+    set cuts {}
+    set metals {}
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend cuts $box
+        } else {
+            lappend metals $box
+        }
+    }
+    set nearest [tcl::mathfunc::min {*}[lmap box $cuts {expr {abs([$box xMin] + [$box xMax])}}]]
+    set kept [lmap box $cuts {expr {abs([$box xMin] + [$box xMax]) == $nearest ? $box : [continue]}}]
+    set left [tcl::mathfunc::min {*}[lmap box $cuts {$box xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap box $cuts {$box xMax}]]
+    set kept_left [tcl::mathfunc::min {*}[lmap box $kept {$box xMin}]]
+    set kept_right [tcl::mathfunc::max {*}[lmap box $kept {$box xMax}]]
+
+    set inner [odb::dbVia_create $block $name]
+    foreach box $kept {
+        odb::dbBox_create $inner [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    foreach box $metals {
+        odb::dbBox_create $inner [$box getTechLayer] [expr {$kept_left - ($left - [$box xMin])}] [$box yMin] \
+            [expr {$kept_right + ([$box xMax] - $right)}] [$box yMax]
+    }
+    return $inner
+}
+
+foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set narrowed 0
+    foreach old_wire [[$block findNet $net_name] getSWires] {
+        foreach box [$old_wire getWires] {
+            if {![$box isVia] || ![string match {VIA[23][34]_*} [via_name $box]]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            set via [inner_cut_via $block [via_of $box]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $wire $via $x $y STRIPE
+            incr narrowed
+        }
+    }
+    puts "grid: $net_name, $narrowed vias below M4 narrowed to two cuts"
+}
+
 # rail straps on M8
 # Over each M2 rail runs an M8 strap of the rail's own net, 0.144 um wide, so
 # that the rails of both nets keep their stacks and the M8 straps join the M9
@@ -210,6 +268,37 @@ foreach net_name {VDD VSS} {
 # stack's resistance. Copies of it are added here every 0.08 um to either
 # side, as far as the stack's M5 pad reaches.
 set cut_pitch [expr {round(0.08 * $dbu)}]
+
+# The M6 pad of pdngen's V5 via is 54 nm tall and stood out of the stack's
+# 32 nm M6 pad, which made the merged pad wide under the M6 spacing table
+# (72 nm). The router left 41 such spacings at the two stores (run 41). The
+# cuts of a macro stack therefore use a copy of the via whose M6 pad is only
+# as tall as the cut, as in the kit's VIA56.
+proc narrow_v5_via {block via} {
+    set name [$via getName]_m6narrow
+    set narrow [$block findVia $name]
+    if {$narrow ne "NULL"} {
+        return $narrow
+    }
+    set narrow [odb::dbVia_create $block $name]
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "V5"} {
+            set cut_bottom [$box yMin]
+            set cut_top [$box yMax]
+        }
+    }
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        if {[$layer getName] eq "M6"} {
+            set bottom $cut_bottom
+            set top $cut_top
+        }
+        odb::dbBox_create $narrow $layer [$box xMin] $bottom [$box xMax] $top
+    }
+    return $narrow
+}
 foreach net_name {VDD VSS} {
     set stacks {}
     foreach wire [[$block findNet $net_name] getSWires] {
@@ -231,6 +320,9 @@ foreach net_name {VDD VSS} {
         set via [via_of [lindex $boxes $cut]]
         set reach [expr {[m5_half_width [via_of [lindex $boxes $pad]]] - [m5_half_width $via]}]
         lassign $origin x y
+        odb::dbSBox_destroy [lindex $boxes $cut]
+        set via [narrow_v5_via $block $via]
+        odb::dbSBox_create $wire $via $x $y STRIPE
         for {set offset $cut_pitch} {$offset <= $reach} {incr offset $cut_pitch} {
             odb::dbSBox_create $wire $via [expr {$x - $offset}] $y STRIPE
             odb::dbSBox_create $wire $via [expr {$x + $offset}] $y STRIPE
