@@ -17,8 +17,8 @@ corner (0.63 V, 100 C). The fabric clock ``hclk`` runs at 300 MHz and serves
 only the AHB-Lite register slave.
 
 The ports, the register map and the behaviour seen at them are specified in
-the interface specification (doc/interface.rst). The unit boundaries and their
-cycle timing are given in the microarchitecture notes (doc/units.rst).
+the interface specification. The unit boundaries and their cycle timing are
+given in the microarchitecture notes.
 
 Units
 =====
@@ -117,11 +117,11 @@ nominally the sample 32 v, so the levels sit at -64, -32, 0, 32 and 64.
 1D distances and nearest points
 -------------------------------
 
-For a sample a with magnitude m = |a| (m = 128 for a = -128), the distances
+For a sample a with magnitude ``m = |a|`` (m = 128 for a = -128), the distances
 to the nearest point of each 1D subset are
 
-* dX = | m - 32 |, and
-* dY = min(m, | m - 64 |).
+* ``dX = |m - 32|``, and
+* ``dY = min(m, |m - 64|)``.
 
 Each distance is quantized to a 4-bit 1D metric, qX = min(dX / 4, 15) and
 qY = min(dY / 4, 15), with the division rounding down.
@@ -406,7 +406,8 @@ capture, the reset bypass and the scan-enable tree. A capture pulse clocks one
 domain at a time.
 
 Scan is full. Sixteen chains are stitched by location after global placement,
-chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, so no chain mixes clocks.
+and again by clock leaf after the clock tree, chains 0 to 14 on ``clk`` and
+chain 15 on ``hclk``, so no chain mixes clocks.
 No chain ends on a synchronizer's first stage. Clock gating is by
 ``tcd_clock_gate`` around each ACS unit, merge unit, BMU and the equalizer, and
 by synthesis on register enables. The gates' test enable is driven by
@@ -416,58 +417,277 @@ Floorplan
 =========
 
 The outline is a rectangle near 2:1, long east-west, sized for 52% starting
-utilization (all standard cells after synthesis plus the macros, over the
-core). Data flows west to east, and the banks sit above and below the engines,
-so the read crossbar runs mostly north-south.
+utilization. Data flows west to east, and the banks sit above and below the
+engines, so the read crossbar runs mostly north-south. Scripts find macros and
+regions by query (master name and instance path) and compute every
+coordinate from the core box and the macro sizes. Heights below are from the
+die's lower edge.
 
-* Banks form two rows flush with the north and south core edges, ports 0 to 3
-  on the north and 4 to 7 on the south. The two banks of a port are a mirrored
-  pair whose pin edges face one shared channel that holds their wrapper
-  registers, and the pairs are spread evenly over the engine field.
-* Engines sit side by side in the middle band, each in its own placement
-  region, with its store inside it next to its backward units. Each engine
-  region also reaches up and down into the free strips between bank pairs, and
-  the scheduler, the AHB slave and the bank-side crossbar stage sit in those
-  strips. Every region starts at 55% or less.
-* The BMUs sit at the west edge beside the symbol pins, and the equalizer at
-  the east edge beside the decision pins.
-* Symbol pins are on the west edge, decision pins on the east edge, and
-  AHB-Lite, clock, reset and scan pins on the south edge, clocks and resets
-  near the centre.
+Outline
+-------
 
-Scripts find macros and regions by query (master name and instance path) and
-compute every coordinate from the core box and the macro sizes.
+The synthesized netlist of the frozen RTL has 6,870 um2 of standard cells,
+each scan flop counted as the flop that it replaced, and 4,307 um2 of macros.
+At 52% that needs 21,494 um2 of core. The core is 388 rows of 0.27 um
+(104.76 um) by 3,799 sites of 0.054 um (205.146 um), 21,491 um2 at 52.0% and
+an aspect ratio of 1.96. The row count must be 4 modulo 8, which puts the
+pins of the mirrored north banks on M4 tracks. Both figures are fixed in
+``flow/config.mk`` (``CORE_ROWS``, ``CORE_WIDTH``) and no longer follow the
+netlist.
 
-Clock tree and power
-====================
+A margin of 4.32 um on every side holds the supply ring, so the die is
+213.786 by 113.4 um (24,243 um2). The ring takes 4.3 um of it, an offset of
+1.9 um from the core, two rings of 1.0 um and 0.4 um between them. Every
+macro has a halo of 1.08 um, four rows, in which no row is left. Tap cells
+stand every 25 um.
 
-The ``clk`` tree is rooted at the south edge near the centre and built with
-RVT buffers on M4 to M7, estimated with the resistance of M5. Clock gates
-with more than 32 loads are cloned by location before the tree is built, so
-that each gate stands with the registers that it drives and its branch stays
-shallow. Leaf clusters hold at most 16 sinks within 20 um. After the tree,
-every branch whose leaves arrive early is padded with ``BUFx12`` buffers, as
-high in the tree as the branch allows, up to the latest leaf, and ``hclk`` is
-padded to the same latency, because shift mode times the two clocks against
-each other. The scan chains are then stitched again a clock leaf at a time.
-The bank and store macros are clocked about 60 ps ahead of their wrapper
-registers, so that the macros' inputs meet their hold requirement without
-buffer chains and their read path gains the same margin.
+Macros
+------
 
-Signals route on M2 to M7, and supply straps run only on M8 and M9. Vertical
-M9 straps, 1.6 um wide in pairs at a pitch of 6.48 um, cross every cell rail
-row. Each rail has an M8 strap of its own net above it, which joins the M9
-straps of that net across the rows, and a via stack four cuts wide joins the
-rail to each M9 strap of its net that crosses it. Each horizontal M4 supply
-stripe of a macro has an M8 stripe of its net above it, joined to every M9
-strap over the macro and by one stack at the middle of the stripe to the M4
-stripe. The block's supply pins are its M9 straps, which the chip feeds from
-Pad straps of each net every 25 um, as the integration notes require. The
-requirements' 3% of static IR drop is shared between the levels: at most 2%
-inside the block on each rail, and 1% in the chip's grid up to the block's
-pins. The sign-off adds the 2 mW that the requirements assume for each SRAM
-macro to the macro's Liberty power at the workload, about 7 mW a register
-file in all, and the grid is held to its 2% at that power.
+=========================  ===========  =====  ===============================  ==========================
+macros                     size, um     count  place                            orientation
+=========================  ===========  =====  ===============================  ==========================
+banks of ports 0 to 3      8.36 x 28.0  8      flush with the north edge,       R180 west, MX east
+(``fakeregfile_64x64``)                        81.08 to 109.08 um
+banks of ports 4 to 7      8.36 x 28.0  8      flush with the south edge,       MY west, R0 east
+(``fakeregfile_64x64``)                        4.32 to 32.32 um
+stores                     8.36 x 33.6  2      middle of its engine's slice,    R0, pins to the west
+(``fakeregfile_128x64``)                       39.89 to 73.49 um
+=========================  ===========  =====  ===============================  ==========================
+
+The two banks of a port are a mirrored pair whose pin edges face one shared
+channel, which holds their wrapper registers. The channel's rows must meet an
+M9 strap of each supply net, so they are at least the strap pitch plus one
+strap, 8.08 um, rounded up to 8.10 um of sites, or wider where the wrappers
+need it at 55% density. With the halos the channel is at least 10.26 um and a
+pair at least 26.98 um wide. The four pairs of each row are centred in equal
+quarters of the field between the BMU and equalizer columns, and the script
+stops if a pair and its halos do not fit its quarter.
+
+The bank rows and their halos leave a middle band from 33.40 to 79.92 um
+(46.52 um) for the engines. Each store is centred in it, with 6.4 um of rows
+above it and 6.5 um below, and faces the backward units to its west.
+
+Regions
+-------
+
+=============  ======================================  ========================================
+region         area                                    cells
+=============  ======================================  ========================================
+``bmu``        full-height column on the west edge,    ``bmu0``, ``bmu1``
+               at least 10.8 um wide
+``equalizer``  full-height column on the east edge,    ``equalizer``
+               at least 10.8 um wide
+``engine_N``   slice N of the middle band, with its    every standard cell of
+               store, and the parts of the strips      ``engine_array[N]``
+               between bank pairs that centre in it
+=============  ======================================  ========================================
+
+The columns are sized for 55% density, with 10.8 um at least, so that the
+legalizer can still place the buffers that repair adds there. The engines
+split the band into equal slices. Each engine region reaches up and down into
+the strips between bank pairs whose centres fall in its slice, a quarter of
+the strip's 29.08 um depth or as deep as its density needs. The rest of each
+strip, next to the banks, holds the scheduler, the AHB slave and the
+bank-side crossbar stage. Every region starts at 55% or less.
+
+The regions are fences during global placement only. Their groups are
+removed at the start of the resize stage, because the legalizer otherwise
+moved tree, hold and repair buffers out of the regions that they served. The
+regions stay in the database, and the floorplan check holds what stands in
+each to 60%. Global placement runs at a density of 0.55. Run 41's floorplan
+check measured 61.1% of the core placed and 43.8 to 59.6% in the regions.
+
+Pins
+----
+
+Symbol pins are on the west edge and decision pins on the east edge, on M4.
+The AHB-Lite, clock, reset and scan pins are on the south edge on M5, the
+clocks and resets within 4 um of the centre, scan and test pins west of it
+and AHB-Lite east of it, each group at least 6 um from the centre. Signals
+route on M2 to M7 and the clock tree on M4 to M7.
+
+Clock tree
+==========
+
+The tree is built after placement repair, with RVT buffers only
+(``BUFx4``, ``BUFx8`` and ``BUFx12``, a ``BUFx12`` at the root) and its wires
+estimated at the resistance of M5. It is rooted at the ``clk`` and ``hclk``
+pins in the middle of the south edge. The steps are these:
+
+1. The clock pins of the 18 macros are taken off the clock net, because the
+   builder puts them on a tree of their own and ignores their latency.
+2. Every clock gate with more than 32 loads is cloned, once for each group of
+   its loads by location, and each clone stands at the centre of its group.
+   A gate of a whole unit otherwise got a deep branch and was clocked 300 to
+   400 ps ahead of its registers, which its enable paid for.
+3. The builder clusters leaves of at most 16 sinks within 20 um, balances
+   levels, keeps buffers off the macros and adds no dummy loads. The clock
+   gates are clustered with the registers as plain sinks, so gated and free
+   registers share the tree down to the leaves. When the builder gave the
+   free registers a tree of their own, a path between a gated and a free
+   register shared no clock cell below the port, and the derates took about
+   32 ps of hold at FF from it (2,602 hold buffers in run 39 against 1,070
+   in run 40).
+4. The trunk nets get a rule of double width and spacing, which the route
+   stage takes off again before global routing. With overflow left, the
+   router took the rule off one net at a time and routed again, a few
+   minutes each (runs 33 and 34), so the trunk is routed at default rules.
+5. Every branch whose leaves arrive early is padded with ``BUFx12`` buffers,
+   as high in the tree as the branch allows, up to the latest leaf of
+   ``clk``. Three passes measure the chains' delay and pad the rest, each
+   legalized first. ``hclk`` is padded to the same latest leaf, because the
+   shift mode times the two clocks against each other.
+6. Each macro gets a ``BUFx6f`` beside its clock pins, fed from the latest
+   free-running ancestor of its wrapper registers' leaf net that still
+   arrives at least 60 ps ahead of those registers
+   (``EARLY_MACRO_CLOCK_PS``). Buffers of about 30 ps each at SS in front of
+   it take up the rest. The early clock lets the macros' inputs meet their
+   hold requirement without buffer chains, and their read paths gain the
+   same margin.
+7. The scan chains are stitched again a clock leaf at a time, so that only
+   hops between leaves can miss hold.
+
+The cells that drive clock nets are kept out of every repair after the tree,
+because a swap to LVT moved whole branches by up to 100 ps. The clock gates
+alone are open to the repairs at global route and in the ECO stage, which
+must buffer their enable nets.
+
+================================================  ========================  ====
+figure                                            value                     run
+================================================  ========================  ====
+``clk`` padding buffers                           1,103                     40
+``clk`` latency at SS after the tree              493.5 to 546.4 ps, 53 ps  40
+hold buffers of the tree stage, func and shift    1,070 and 89              40
+``clk`` latency at SS, global route               500.9 to 585.1 ps         40
+``clk`` latency at SS, routed                     483.1 to 576.6 ps, 94 ps  41
+``hclk`` latency at SS, routed                    523.9 to 552.3 ps         41
+port skew at SS, sign-off (limit 0.056 ns)        0.041 ns                  41
+clock slew at TT, sign-off (limit 60 ps)          40 ps                     41
+================================================  ========================  ====
+
+The routed spread of ``clk`` is above the 60 ps aimed at. The latest leaves
+of run 41 are those behind the top level's gates ``_4577_`` and ``_4581_``
+and their clones, 564 to 577 ps, and the earliest are in ``bmu0``, ``bmu1``
+and the banks, 483 to 487 ps. Port skew passes, because the port registers
+lie within 41 ps of the mean.
+
+Power grid
+==========
+
+Supply straps run only on M8 and M9, so that M3 to M7 are left to the signals
+but for the via stacks. The block's supply pins are its M9 straps, which the
+chip feeds from its Pad grid.
+
+=============================  ======  =============================================
+shape                          layer   size and place
+=============================  ======  =============================================
+cell rails                     M1, M2  0.018 um, each net every 0.54 um
+core straps                    M9      1.6 um, VDD and VSS in turn 3.24 um apart,
+                                       each net every 6.48 um, over the whole die
+                                       height (31 VDD, 32 VSS)
+ring                           M8, M9  1.0 um, 0.4 um apart, 1.9 um outside the
+                                       core
+rail straps                    M8      0.144 um over every M2 rail, of its net,
+                                       0.126 um apart, ending 0.128 um short of
+                                       the macro stripes
+rail stacks                    M2 to   at each crossing of a rail with an M9
+                               M9      strap of its net, four cuts wide on V4 to
+                                       V8 and two cuts wide on V2 and V3
+macro stripes                  M8      over each M4 supply stripe of a register
+                                       file, of its net, 0.48 um over the banks
+                                       and 0.256 um over the stores
+macro stacks                   M4 to   one at the middle of each macro stripe, six
+                               M8      cuts wide, with extra V5 cuts
+=============================  ======  =============================================
+
+Straps and sizes
+----------------
+
+A bank's M4 stripes span 8.168 um across the macro (a store's 8.264 um). For
+a whole M9 strap of each net to lie over the stripes wherever the macro
+stands, the pitch of one net plus one strap width must not exceed that span.
+With 1.6 um straps the pitch can be at most 6.568 um, and 6.48 um leaves
+0.088 um to spare (6.48 + 1.6 = 8.08 um). A pitch equal to the span would leave some
+macro places with only part of a strap of one net over the stripes. The same
+rule sizes the rows of the channel between a bank pair.
+
+A bank's stripes alternate every 0.768 um and a store's every 0.384 um. Each
+macro stripe is the stripe spacing less 0.128 um wide, at most 0.48 um, so
+neighbouring M8 stripes stay 0.128 um or more apart. The stripes' phase
+differs between the two masters and with the row flip, so there is one macro
+grid for each master and phase, found from the placed macros' own pins. Each
+macro stripe joins every M9 strap of its net over the macro with a V8 array.
+
+The rail straps join the M9 straps of each net into a mesh across the rows,
+through the rail stacks, whose M8 pads lie within them. They are drawn by
+the grid script, because pdngen would join M8 rails to M2 all along each rail
+and fill M3 to M7.
+
+Stacks
+------
+
+A rail stack carries a few microamperes. Its cuts are at a pitch of 0.114 um
+and four wide from V4 to V8, because across the whole strap its M7 pad broke
+the deck's 640 nm width limit, and at five cuts its M5 and M7 pads were even
+multiples of the layers' minimum widths. Below M4 it keeps its two middle
+cuts, so its M3 pad covers four M3 tracks instead of ten. With four cuts down
+to M2, the router of run 41 left 25 shorts and 6 spacings onto these pads.
+Where an M9 strap stands partly outside a macro's halo, the macro stripes
+reach over the rows beside it, and the rail stacks on that strap that come
+within 0.128 um of a stripe on M8 are removed. Each such rail keeps a stack
+6.48 um away on the next strap of its net. The design review counted 309
+rails with a stack removed on run 32's grid, 205 by the grid script and 104 by
+pdngen.
+
+A macro stack joins its M8 stripe to the M4 stripe with cuts at a pitch of
+0.08 um, six wide, which keeps its M5 pad within the deck's 480 nm. The kit's
+via rule allows one V5 cut on a minimum-width M5 pad, at 11.8 ohm, which was
+most of the stack's resistance. The grid script adds copies of that cut every
+0.08 um to either side, as far as the stack's M5 pad reaches (five cuts in
+all). Their via has an M6 pad only as tall as the cut, as in the kit's VIA56,
+because pdngen's 54 nm pad made the merged M6 pad wide under the spacing table
+(72 nm), and the router left 41 such spacings at the two stores in run 41.
+From an M9 strap to a bank's M4 stripe the V8 array, the stripe and the stack
+add about 8.2 ohm, 4.3 mV at the 0.53 mA of a stripe at the sign-off's power
+(design review, supply grid section, on run 32's grid).
+
+The two-cut rail stacks and the narrow V5 pads (commit d469052) came after
+run 41 and have not been through a recorded routed run.
+
+Feed and drop
+-------------
+
+The requirements' 3% of static IR drop is shared between the levels. The
+block may drop 2% on each net, from the Pad crossings to the cell and macro
+pins, and the chip's grid 1% up to the crossings. The sign-off models the
+chip's Pad straps as ideal feeds at every crossing with an M9 strap of the
+same net. ``FEED_PITCH``, ``FEED_VDD`` and ``FEED_VSS`` in
+``flow/config.mk`` put them every 25 um for each net, VDD from 6.25 um and
+VSS from 18.75 um, and ``make flow-sources`` writes the crossings into
+``[power.sources]`` of the sign-off configuration, 155 for VDD (five straps)
+and 128 for VSS (four straps). Each Pad strap lies 12.5 um from the nearest
+strap of the other net.
+
+Each register file gets its Liberty power at the workload and the 2 mW that
+the requirements assume (``MACRO_MW``), about 7 mW in all. In run 24's
+sign-off the 18 macros drew 126 of the block's 154 mW in 4,300 um2, about
+10 mA from each net each. The grid is held to its share at that power, which
+covers the 2 mW of the requirements.
+
+====================================================  =======  =======  ====
+figure                                                VDD      VSS      run
+====================================================  =======  =======  ====
+``make flow-drop`` estimate after placement repair    1.10%    1.15%    32
+sign-off ``ir``, routed                               1.10%    1.22%    41
+block's share                                         2%       2%
+====================================================  =======  =======  ====
+
+The pitch of 25 um follows from the bank rows. With bumps on a 50 um grid for
+each net a bank row is up to 30 um from one net's bumps, and the estimated
+drop stayed at 9% to 12% whatever the grid (runs 30 to 32). With Pad straps
+every 50 um the estimate on VSS was 7.6% (run 31), and with every other strap
+of a 25 um grid fed, 3.56% (design review, case G2).
 
 Budgets
 =======
