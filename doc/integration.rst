@@ -312,8 +312,10 @@ on a copy of the abstract with one pin on the wrong edge. ``make flow-paths``
 reports the worst setup and hold paths of each mode at SS and FF on the
 hand-off SPEF.
 
-The views were last written from run 24's database, with every check above.
-No views have been written from run 41's layout.
+The views were last written from run 24's database, where the view check and
+the edge case passed and ``make handoff-interface`` failed on the symbol
+inputs only, as the timing model section gives. No views have been written
+from run 41's layout.
 
 Library set-up
 ==============
