@@ -332,4 +332,42 @@ foreach net_name {VDD VSS} {
     puts "grid: $net_name, $added V5 cuts added to the macro stacks"
 }
 
+# M6 pads of every stack
+# pdngen also fills each stack's M6 with a pad 54 nm tall, and the rail
+# stacks keep its V5 via with the same pad. With the narrow V5 via alone the
+# router still left 29 M6 spacings and one M6 short after 64 iterations
+# (run 45). The fill pads and the rail stacks' V5 vias are therefore cut to
+# the height of the V6 cuts, the M6 minimum width, so that the normal 32 nm
+# spacing applies around every stack.
+set m6 [$tech findLayer M6]
+set m6_width [$m6 getWidth]
+foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set vias 0
+    set pads 0
+    foreach old_wire [[$block findNet $net_name] getSWires] {
+        foreach box [$old_wire getWires] {
+            if {[$box isVia]} {
+                if {![string match via5_6_* [via_name $box]] || [string match *_m6narrow [via_name $box]]} {
+                    continue
+                }
+                lassign [$box getViaXY] x y
+                set via [narrow_v5_via $block [via_of $box]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $wire $via $x $y STRIPE
+                incr vias
+            } elseif {[$box getTechLayer] eq $m6 && [$box getWireShapeType] eq "DRCFILL" && [$box getDY] > $m6_width} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                set left [$box xMin]
+                set right [$box xMax]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $wire $m6 $left [expr {$centre - $m6_width / 2}] $right \
+                    [expr {$centre + $m6_width / 2}] DRCFILL
+                incr pads
+            }
+        }
+    }
+    puts "grid: $net_name, $vias V5 vias and $pads M6 pads cut to the M6 minimum width"
+}
+
 write_db $::env(OUTPUT_DB)
