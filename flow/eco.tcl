@@ -97,6 +97,15 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells adde
 global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATIONS) -allow_congestion -verbose
 
 # routing of the changed nets
+# Routed in place, the changed nets stopped the detailed route with DRT-1231
+# on the scan enable pin of an untouched register (run 46). Every signal wire
+# is therefore destroyed and the whole design is routed again from the
+# guides, which the incremental global route kept for the other nets.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(ANTENNA_REPORT)
