@@ -53,6 +53,10 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 40     63f16e0    route   -0.011      -0.08       +0.013  0         n/a    n/a         r09_routed_flow
 41     63f16e0    final   -0.091      -3.05       -0.001  0         71     n/a         r09_routed_flow
 42     23b8631    final   n/a         n/a         n/a     0         71     n/a         r09_routed_flow
+43     23b8631    eco     n/a         n/a         n/a     n/a       56     n/a         r10_stack_pads
+44     d469052    droute  n/a         n/a         n/a     0         41     n/a         r10_stack_pads
+45     1108353    droute  -0.012      -0.12       +0.024  0         30     n/a         r10_stack_pads
+46     1d9ef22    final   -0.112      -8.81       +0.007  0         0      n/a         r10_stack_pads
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
 
 The hand-off views written from run 24's database, and the checks of their

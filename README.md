@@ -10,21 +10,18 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed layout of run 41, and
-`runs/r40_congestion.png` the global route's congestion of run 40.
+The picture is the routed layout of run 46, and `runs/r46_congestion.png`
+the global route's congestion of the same run.
 
-The design is **not signed off**. The last sign-off run is that of run 41
-(`runs/r09_routed_flow.rst`), the first routed layout of the rebuilt tree and
-grid. It ran the committed flow of commit 63f16e0 with two exceptions stated
-in the record: the detailed route was bounded at 20 iterations, and the ECO
-stage ran no round. It ended SIGNOFF FAIL with 21 checks passed, and the IR
-drop, clock skew and slew, capacitance and GDS checks that run 24 failed now
-pass. Setup, hold, slew, DRC, LVS and routing still fail, and each stands in
-`signoff/pending` with its figure and cause. Run 42 wrote the same layout
-without an extraction before the database, which had dropped the router's
-patch wires, and `signoff run --only routing,drc,lvs` then found no DRC rule
-failing and 4 routing rule items (20 before). No `make signoff` from a clean
-checkout has been run on the current flow.
+The design is **not signed off**. The last sign-off run is that of run 46
+(`runs/r10_stack_pads.rst`), a `make signoff RECORD=--record` of the flow
+of commit 1d9ef22 on 12 threads, resumed once after its ECO stage stopped
+with DRT-1231. It ended SIGNOFF FAIL with 22 checks passed. Routing, LVS
+shorts and opens, DRC on the sampled windows, IR drop, clocks and the
+record now pass. Setup at SS (-0.112 ns), hold in shift at FF (-7.1 ps),
+339 slew pins, and one M2 wire missing from the stream stand in
+`signoff/pending` with their causes. The figures in the table below are
+those of run 41 except where that record gives run 46's.
 
 ## RTL freeze
 
