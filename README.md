@@ -129,15 +129,11 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- one `make signoff` from a clean checkout of the current flow, with the
-  detailed route unbounded and the ECO round on, which has not been run;
-- the detailed route's last violations: M6 spacing at the two stores'
-  columns of supply stacks (about 40) and single vias onto the M3 pads of
-  rail stacks (about 25), which the router does not clear in any iteration;
-- the ECO stage's fix for the dropped patch wires (run 42) has been through
-  the routing, DRC and LVS checks only, not a whole sign-off run;
-- setup (-0.091 ns), hold in shift (-0.008 ns) and 736 slew pins at SS on
-  the extracted routes, which the ECO round is to repair;
+- one uninterrupted `make signoff` from a clean checkout (run 46 was
+  resumed once after the ECO stage's DRT-1231 fix);
+- setup (-0.112 ns), hold in shift (-7.1 ps) and 339 slew pins at SS after
+  the ECO round, whose reroute from the guides cost 33 ps of setup;
+- one M2 wire missing from the stream (run 46);
 - the `clk` latency spread after routing (94 ps at SS, 60 ps aimed at), and
   the hold buffers (1,159 at the tree stage against a few hundred aimed at);
 - the trunk's non-default rule, which the tree stage assigns and the route
