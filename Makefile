@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all model vectors bench xcheck function early ci clean scan-sim final-checks signoff
+.PHONY: all model vectors bench xcheck function early ci clean scan-sim netlist-bench final-checks signoff
 
 all: flow-timing
 
@@ -35,6 +35,10 @@ ci: model bench xcheck function flow-ci scan-sim early
 scan-sim: $(STITCH_DB)
 	scripts/scan_shift.sh $(STITCH_DB) $(FLOW_BUILD)/stitch/scan_chains.txt
 
+# sustained workload on the routed netlist
+netlist-bench: $(FINAL_DB)
+	scripts/netlist_bench.sh $(FINAL_DB)
+
 # own checks on the routed design
 # The floorplan check reads the routed database from before fill, whose
 # filler cells would count as used area in the regions. Every check runs, and
@@ -59,4 +63,4 @@ signoff: flow-gds flow-handoff
 	exit $$status
 
 clean: flow-clean
-	rm -rf build/bench build/xcheck build/signoff build/scan-sim
+	rm -rf build/bench build/xcheck build/signoff build/scan-sim build/netlist-bench

@@ -172,6 +172,10 @@ command.
 | `make flow-sources`, `make flow-drop` | the sign-off's feed points from the grid, and the static drop estimate after placement |
 | `make handoff-interface`, `make handoff-edge-case` | the timing model against the netlist at the ports, and the hand-off check on a pin moved to a wrong edge |
 
+`make netlist-bench` runs the bench's sustained workload on the gate-level
+netlist of the routed database with `scripts/netlist_bench.sh`, which takes
+any database or netlist and judges each run as `make bench` does.
+
 Coverage is part of `make ci`: the `coverage` check of `signoff` holds the
 bench to 90% of lines and 90% of branches of the RTL, with no exclusions.
 
