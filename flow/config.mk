@@ -82,11 +82,20 @@ ROUTE_REPAIR ?= 1
 REPAIR_ROUTE_ITERATIONS ?= 5
 
 # detailed routing
-# The router runs to its own end, with one antenna round after it, and the
-# ECO stage runs one round of repair on the extracted routes.
+# The router runs to its own end, with one antenna round after it.
 ROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 1
-ECO_ROUNDS ?= 1
+
+# ECO
+# The stage has three rounds of repair on the extracted routes, and the first
+# ECO_ROUNDS of them repair. In run 47 the first two rounds took setup at SS
+# from -79.0 to -13.7 and -7.9 ps. Setup is repaired to a margin, since the nets that a round
+# routes again come out longer than the repair estimates. A round is tried
+# again while its route stops on pin access, and its last attempt of
+# ECO_ROUTE_ATTEMPTS routes the whole design.
+ECO_ROUNDS ?= 3
+ECO_SETUP_MARGIN_PS ?= 20
+ECO_ROUTE_ATTEMPTS ?= 4
 
 # final stage and layout stream
 # The filler placer fills each gap with fillers of its neighbours' flavor.

@@ -17,10 +17,23 @@ foreach corner {slow fast} {
 }
 report_tree_figures "routed"
 
-set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
+# shift-mode hold of the crossings
+# In shift both clocks come from the tester at one period, so the paths into
+# the synchronizers' first stages keep their hold check there. Their func
+# exceptions are taken off for the rest of the round, which then repairs hold
+# for both modes. Run 46 missed such a hold check by 7.1 ps at FF in shift.
+foreach from [list [get_clocks hclk] [get_clocks clk] [get_cells registers/operation*] \
+        [get_cells registers/held_data*] [get_ports rst_n]] {
+    sta::unset_path_exceptions -hold -from $from
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
-if {$::env(ECO_ROUNDS) == 0} {
-    puts "eco: no rounds set, database passed on unchanged"
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses"
+if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses)} {
+    puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
     exit
 }
@@ -34,7 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 0
     }
 }
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # cells as routed
 set routed {}
@@ -44,16 +56,20 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics
 # Slew and capacitance are repaired first, on the routed wires that the
-# repairs before routing only estimated.
+# repairs before routing only estimated. Setup is repaired to a margin,
+# because the nets routed again after the round come out longer than the
+# repair estimates them. The hold buffers are freed for the hold repair only.
 global_route -start_incremental
 repair_design
 if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 }
-if {$hold_miss} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
-        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "eco: hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # Cells that the repair left alone are locked while the placement is made
 # legal, so that only new and resized cells move and the routes of the rest
@@ -74,6 +90,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets whose pins changed
+proc destroy_wire {net} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        return 1
+    }
+    return 0
+}
+
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -88,35 +112,71 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    destroy_wire $net
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again"
+
+# cells whose pins the router could not reach before
+# A cell named here stopped an earlier attempt of this round with DRT-1231,
+# and its nets are routed again with the changed ones.
+set held_file $::env(HELD_CELLS_FILE)
+set held_nets 0
+if {[file exists $held_file]} {
+    set channel [open $held_file r]
+    foreach name [split [string trim [read $channel]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $name, which $held_file names"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                incr held_nets [destroy_wire [$iterm getNet]]
+            }
+        }
+    }
+    close $channel
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again, $held_nets more at cells that stopped the router"
 global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATIONS) -allow_congestion -verbose
 
 # routing of the changed nets
-# Routed in place, the changed nets stopped the detailed route with DRT-1231
-# on the scan enable pin of an untouched register (run 46). Every signal wire
-# is therefore destroyed and the whole design is routed again from the
-# guides, which the incremental global route kept for the other nets.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# The router can stop with DRT-1231 on a pin of a cell that the round did not
+# touch, next to one that it placed (run 46, on a scan enable pin). The
+# router keeps the wires of the stopped attempt, so the session ends with
+# status 3 after it names the cell in HELD_CELLS_FILE, and flow/eco.sh runs
+# the round again. The last attempt destroys every signal wire and routes the
+# whole design from the guides, which costs one full detailed route and about
+# 30 ps of setup.
+if {$::env(ECO_FULL_ROUTE)} {
+    puts "eco: every signal wire routed again"
+    foreach net [$block getNets] {
+        destroy_wire $net
     }
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set route [list detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+if {[catch {tee -variable route_log $route} message]} {
+    if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        set channel [open $held_file a]
+        puts $channel [string range $pin_name 0 [string last / $pin_name]-1]
+        close $channel
+        puts "eco: detailed route stopped with $message on $pin_name"
+        exit 3
+    }
+    error "eco: detailed route stopped with $message"
+}
+unset route_log
 check_antennas -report_file $::env(ANTENNA_REPORT)
 
 write_db $::env(OUTPUT_DB)
 
-# timing after the round
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_FILE)
+# timing after the last round
+if {$::env(ECO_ROUND) == $::env(ECO_ROUNDS)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(SPEF_FILE)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
+    report_tree_figures "after eco"
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
-report_tree_figures "after eco"

@@ -240,20 +240,27 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 		ANTENNA_REPORT=$(FLOW_BUILD)/droute/antenna.rpt openroad -exit -no_splash flow/droute.tcl)
 
 # timing repair on the extracted routes
-# With ECO_ROUNDS at 0, the database passes on unchanged after its timing is
-# reported.
+# Each round extracts the routes in a session of its own and repairs them in
+# the next. A round with nothing to repair, or any round past ECO_ROUNDS,
+# passes its database on unchanged after its timing is reported.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
-$(eval $(call stage_inputs,eco,flow/eco.tcl flow/extract.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
-	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
-	$(CTS_SETTINGS)))
-$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
-	$(call run_stage,eco,extract,INPUT_DB=$(DROUTE_DB) SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef \
+define eco_round
+	$(call run_stage,eco,extract$(1),INPUT_DB=$(2) SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef \
 		openroad -exit -no_splash flow/extract.tcl)
-	$(call run_stage,eco,eco,INPUT_DB=$(DROUTE_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) \
-		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
+	$(call run_stage,eco,eco$(1),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
+		ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc.rpt \
-		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna.rpt openroad -exit -no_splash flow/eco.tcl)
+		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc$(1).rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna$(1).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/eco/held_cells$(1).txt flow/eco.sh)
+endef
+$(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
+	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(CTS_SETTINGS)))
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
+	$(call eco_round,1,$(DROUTE_DB),$(FLOW_BUILD)/eco/$(DESIGN).round1.odb)
+	$(call eco_round,2,$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb)
+	$(call eco_round,3,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$@)
 
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
