@@ -8,6 +8,24 @@ read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# tie cells at their loads
+# Synthesis maps the constants to one tie cell per module, and the tie in
+# each engine drove 167 pins at 1.08 ns of slew once routed (run 48). The
+# repairs leave a constant net alone, so every load gets its own tie cell
+# here. In the resize stage the new cells led the route stage's incremental
+# global route into GRT-0229, an edge usage taken below zero (run 49).
+set before [llength [$block getInsts]]
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+}
+set tie_cells [expr {[llength [$block getInsts]] - $before}]
+
 # parasitics of the routed design
 # The routes are extracted in a session of their own, because extraction
 # drops the router's patch wires from the database. Run 41's database,
@@ -31,8 +49,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses"
-if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses)} {
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $tie_cells tie cells added"
+if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $tie_cells)} {
     puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
     exit
@@ -46,12 +64,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[is_clock_gate $inst]} {
         $inst setDoNotTouch 0
     }
-}
-
-# cells as routed
-set routed {}
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # repair on the extracted parasitics

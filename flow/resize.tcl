@@ -1,14 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
 read_sdc $::env(SDC_FILE)
-
-# tie cells at their loads
-# Synthesis maps the constants to one tie cell per module. The tie in each
-# engine then drove 167 pins at 1.08 ns of slew after routing, and the
-# repairs leave a constant net alone, so every load gets its own tie cell.
-foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
-}
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
