@@ -9,9 +9,31 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # cells as routed
+# A cell's RVT and LVT masters differ only in their threshold layers, so a
+# swap between them keeps the cell's place and its routes.
+proc footprint {inst} {
+    return [list [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]]
+}
+
+# A pin swap or a buffer keeps the cells' footprints but changes which pins
+# a net joins.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
 set routed {}
 foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set routed [$inst getName] [footprint $inst]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set routed_nets [$net getName] [net_pins $net]
+    }
 }
 
 # tie cells at their loads
@@ -20,9 +42,25 @@ foreach inst [$block getInsts] {
 # repairs leave a constant net alone, so every load gets its own tie cell
 # here. In the resize stage the new cells led the route stage's incremental
 # global route into GRT-0229, an edge usage taken below zero (run 49).
+#
+# The command replaces every tie cell, even one with a single load, so it
+# runs only while some tie has more. In run 50 it renamed the 655 ties in
+# each later round, and the legalizer moved them up to 10.8 um.
+set shared_ties 0
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+                incr shared_ties
+            }
+        }
+    }
+}
 set before [llength [$block getInsts]]
-foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+if {$shared_ties} {
+    foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+        repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+    }
 }
 set tie_cells [expr {[llength [$block getInsts]] - $before}]
 
@@ -49,8 +87,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $tie_cells tie cells added"
-if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $tie_cells)} {
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $shared_ties shared tie cells split into $tie_cells more"
+if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $shared_ties)} {
     puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
     exit
@@ -89,7 +127,7 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [footprint $inst]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -111,9 +149,16 @@ proc destroy_wire {net} {
 }
 
 set changed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+            && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net])} {
+        dict set changed $name $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [footprint $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
