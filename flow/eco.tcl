@@ -39,9 +39,11 @@ foreach net [$block getNets] {
 # tie cells at their loads
 # Synthesis maps the constants to one tie cell per module, and the tie in
 # each engine drove 167 pins at 1.08 ns of slew once routed (run 48). The
-# repairs leave a constant net alone, so every load gets its own tie cell
-# here. In the resize stage the new cells led the route stage's incremental
-# global route into GRT-0229, an edge usage taken below zero (run 49).
+# repairs leave a constant net alone, so every load gets its own tie cell in
+# the repair below. In the resize stage the new cells led the route stage's
+# incremental global route into GRT-0229, an edge usage taken below zero
+# (run 49). Split before the incremental global route started, 124 of the
+# new nets got no guides and stayed unrouted (run 52).
 #
 # The command replaces every tie cell, even one with a single load, so it
 # runs only while some tie has more. In run 50 it renamed the 655 ties in
@@ -56,13 +58,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set before [llength [$block getInsts]]
-if {$shared_ties} {
-    foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-        repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
-    }
-}
-set tie_cells [expr {[llength [$block getInsts]] - $before}]
 
 # parasitics of the routed design
 # The routes are extracted in a session of their own, because extraction
@@ -87,7 +82,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $shared_ties shared tie cells split into $tie_cells more"
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $shared_ties shared tie cells"
 if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $shared_ties)} {
     puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
@@ -110,6 +105,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # because the nets routed again after the round come out longer than the
 # repair estimates them. The hold buffers are freed for the hold repair only.
 global_route -start_incremental
+if {$shared_ties} {
+    set before [llength [$block getInsts]]
+    foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+        repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+    }
+    puts "eco: [expr {[llength [$block getInsts]] - $before}] tie cells added"
+}
 repair_design
 if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
