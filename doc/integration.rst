@@ -87,9 +87,25 @@ Decision latency
 Every accepted symbol's decision is sampled exactly 704 ``clk`` edges after
 the edge that sampled the symbol, on every port and under any traffic. That is
 782.2 ns at 900 MHz. The receive delay that the PCS time stamps assume is this
-figure, and it follows the ``clk`` period. The bench of run 41's sign-off
-measured 704 cycles with no spread and 1000.6 decisions per microsecond on the
-sustained eight-port workload.
+figure, and it follows the ``clk`` period.
+
+The bench's sustained eight-port workload gave the same figures on the RTL and
+on a gate-level netlist:
+
+=================================  ==================  ==========================
+figure                             RTL, run 41's       placed and stitched
+                                   sign-off bench      netlist of run 48
+=================================  ==================  ==========================
+decision latency                   704 cycles          704 cycles
+latency spread                     0 cycles            0 cycles
+decisions per microsecond          1000.6              1000.6
+least decision slack               95 cycles           95 cycles
+=================================  ==================  ==========================
+
+The netlist run is ``scripts/netlist_bench.sh`` on run 48's stitched
+database, a zero-delay simulation in Verilator with the kit's cell models.
+``make netlist-bench`` runs it on the routed database, which was not done for
+a signed-off layout.
 
 Scan test
 =========

@@ -57,6 +57,12 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 44     d469052    droute  n/a         n/a         n/a     0         41     n/a         r10_stack_pads
 45     1108353    droute  -0.012      -0.12       +0.024  0         30     n/a         r10_stack_pads
 46     1d9ef22    final   -0.112      -8.81       +0.007  0         0      n/a         r10_stack_pads
+47     trial      route   -0.030      -0.16       +0.024  0         n/a    n/a         r11_eco_rounds
+48     1037ff2    eco     -0.008      -0.02       +0.013  0         0      n/a         r11_eco_rounds
+49     4f6443c    route   failed      n/a         n/a     n/a       n/a    n/a         r11_eco_rounds
+50     0517318    eco     -0.010      -0.05       +0.023  0         0      n/a         r11_eco_rounds
+51     0517318    eco     -0.012      -0.09       +0.023  0         0      n/a         r11_eco_rounds
+52     6091a5f    eco     -0.011      -0.11       +0.023  0         0      n/a         r11_eco_rounds
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
 
 The hand-off views written from run 24's database, and the checks of their

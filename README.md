@@ -13,15 +13,17 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 The picture is the routed layout of run 46, and `runs/r46_congestion.png`
 the global route's congestion of the same run.
 
-The design is **not signed off**. The last sign-off run is that of run 46
-(`runs/r10_stack_pads.rst`), a `make signoff RECORD=--record` of the flow
-of commit 1d9ef22 on 12 threads, resumed once after its ECO stage stopped
-with DRT-1231. It ended SIGNOFF FAIL with 22 checks passed. Routing, LVS
-shorts and opens, DRC on the sampled windows, IR drop, clocks and the
-record now pass. Setup at SS (-0.112 ns), hold in shift at FF (-7.1 ps),
-339 slew pins, and one M2 wire missing from the stream stand in
-`signoff/pending` with their causes. The figures in the table below are
-those of run 41 except where that record gives run 46's.
+The design is **not signed off**. No later run reached a whole
+sign-off. The last whole sign-off is that of run 46 (`runs/r10_stack_pads.rst`),
+a `make signoff RECORD=--record` of commit 1d9ef22 on 12 threads, resumed
+once, which ended SIGNOFF FAIL with 22 checks passed. Run 48
+(`runs/r11_eco_rounds.rst`) ran the ECO rounds of commit 1037ff2 on stages
+equal to run 46's, and its layout was signed off in part with
+`signoff run --only slack,electrical` and `--only lvs`. Setup at SS was
+-0.008 ns on 7 endpoints, hold was met in both modes at every corner, the
+stream held every wire, and 264 pins at SS were over the slew limit, all on
+tie nets. The ECO splits those ties since commit 0517318. Setup and slew stand in
+`signoff/pending` with their causes.
 
 ## RTL freeze
 
@@ -36,36 +38,34 @@ frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
 
 ## Targets and results
 
-The figures come from run 41 of `runs/index.rst`: the flow of commit 63f16e0
-on the frozen RTL of commit 9fc6a83, from the placement of run 38, with the
-detailed route bounded at 20 iterations on make's command line and
-`ECO_ROUNDS=0`, followed by the whole `signoff run` (SIGNOFF FAIL). The
-own checks of `make final-checks` on the same layout passed: the floorplan
-and scan check (61.1% placed, regions 43.8 to 59.6%, 9,333 scan flops on 16
-chains) and the SLVT count (0 of 121,898 cells). The scan shift simulation of
-the final netlist was not run. Function figures are those of the sign-off's
-bench, coverage and mutants checks in the same run.
+The timing and slew figures come from run 48's partial sign-off, and the
+layout, clock, supply and own-check figures from run 46's whole sign-off and
+its `make final-checks` (the floorplan and scan check at 61.2% placed, 9,333
+scan flops on 16 chains, the SLVT count and the scan shift of the final
+netlist through all 16 chains). Function figures are those of the sign-off's
+bench, coverage and mutants checks of run 46. The workload on the gate-level
+netlist is in the integration notes.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.091 ns, 147 endpoints, TNS -3.05 ns, no ECO round | open |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.008 ns, 7 endpoints, TNS -0.023 ns, after two ECO rounds (run 48) | open |
 | scan shift | 100 MHz | setup met at every corner | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | -0.008 ns at FF in shift, 5 endpoints; met in func | open |
-| slew and capacitance | Liberty and sign-off limits | 736 pins over the slew limit at SS, none over capacitance | open |
-| clock tree | sign-off's skew and slew limits | port skew 0.041 ns at SS (limit 0.056 ns), clock slew 40 ps at TT (limit 60 ps) | met |
-| SLVT instances | 0 | 0 of 121,898 cells of the final layout, tree and hold buffers included | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +0.010 ns least (run 48) | met |
+| slew and capacitance | Liberty and sign-off limits | 264 pins over the slew limit at SS, all loads of two tie cells (run 48); none over capacitance | open |
+| clock tree | sign-off's skew and slew limits | port skew 0.041 ns at SS (limit 0.056 ns), clock slew 52.4 ps at TT (limit 60 ps) (run 46) | met |
+| SLVT instances | 0 | 0 of 122,091 cells of the final layout, tree and hold buffers included (run 46) | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
 | cells | about 50,000 | 50,071 synthesized, 49,916 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% at the floorplan, 61.1% placed and routed | met |
+| starting utilization | 52% | 52.0% at the floorplan, 61.2% placed and routed (run 46) | met |
 | outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
-| static IR drop | 3% per rail | 1.22% on VSS and 1.10% on VDD | met |
-| DRC | clean | 5 rules fail on the 53 of 264 windows sampled in run 41, none in run 42; the router's 71 violations | open |
-| LVS | clean | 3 shorts, no open, GDS complete | open |
+| static IR drop | 3% per rail | 1.34% on VSS and 1.10% on VDD (run 46) | met |
+| DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation (run 46) | met |
+| LVS | clean | no short and no open (run 46); every database wire in the stream (run 48), where run 46 missed one M2 wire | met on run 48's layout |
 | equivalence, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 156.5 mW | no limit set |
+| power on the bench's workload | reported | 156.4 mW, an estimate on the typical-only register file models (run 46) | no limit set |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
@@ -100,11 +100,14 @@ sign-off run of a routed layout.
 | hold buffers of the repair at global route | none | 0 | 40 |
 | overflowed edges of the global route | 536 at a derating of 0.10 | 0 at 0.15, in 1 min 42 s | 40 |
 | setup at SS after the repair at global route | -0.277 ns, no repair | -0.011 ns, TNS -0.08 ns | 40 |
-| detailed route violations | 60,410 after 2 iterations | 71 after 20 | 41 |
+| detailed route violations | 60,410 after 2 iterations | 0 after 11 | 46, `runs/r10_stack_pads.rst` |
 | DRC rules failing on the sampled windows | 28 | 0 | 42 |
 | static IR drop, VDD and VSS, sign-off | 9.4% and 10.4% | 1.10% and 1.22% | 41, `runs/r08_supply_grid.rst` |
 | port skew at SS, clock slew at TT | 0.118 ns, 73 ps | 0.041 ns, 40 ps | 41 |
-| LVS shorts | 403 | 3 | 41 |
+| LVS shorts and opens | 403 shorts | none | 46 |
+| setup at SS after the ECO stage | -0.369 ns, no ECO | -0.008 ns on 7 endpoints after two rounds | 48, `runs/r11_eco_rounds.rst` |
+| hold, both modes, every corner | -0.070 ns | +0.010 ns, shift-mode crossings included | 48 |
+| slew misses at SS | 2,701 pins | 264, all loads of two tie cells, which the ECO now splits | 48 |
 | timing model against netlist and SPEF | up to 68 ps optimistic | within 2 ps, but the symbol inputs' hold up to 8.2 ps optimistic | 24's views, `runs/r06_handoff_views.rst` |
 
 The tree clones large clock gates by location, clusters the gates with the
@@ -114,7 +117,11 @@ clock leaf at a time. The placement regions stop being fences after global
 placement. The grid has M8 straps over every rail and over the register
 files' stripes, and the integration notes require the chip to feed it from
 Pad straps every 25 um. The repair at global route runs in the session of
-the global route, with the incremental route after it bounded.
+the global route, with the incremental route after it bounded. The ECO stage
+runs up to three rounds on the extracted routes. Each splits shared tie
+cells, repairs slew, setup to a 20 ps margin and hold in both modes, and
+routes again only the nets whose pins changed, running the round again
+while the router stops on pin access (`runs/r11_eco_rounds.rst`).
 
 Closed since run 24: the outline is fixed at the frozen RTL's core by the
 locked die area goal; the merge unit's clock-gate term that survived the
@@ -129,11 +136,17 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- one uninterrupted `make signoff` from a clean checkout (run 46 was
-  resumed once after the ECO stage's DRT-1231 fix);
-- setup (-0.112 ns), hold in shift (-7.1 ps) and 339 slew pins at SS after
-  the ECO round, whose reroute from the guides cost 33 ps of setup;
-- one M2 wire missing from the stream (run 46);
+- setup at SS, about -0.010 ns after three ECO rounds. Each round's repair
+  reaches about +20 ps on the worst path, from `scheduler/engine_held[0]`
+  to `scheduler/dispatch_count[1]`, with nets that it takes without wire,
+  and each route of the changed nets gives back about 30 ps. The path's
+  capture clock arrives 92 ps before its launch clock;
+- one uninterrupted `make signoff` from a clean checkout of the current
+  commit. Run 51 went from a clean checkout of commit 0517318 without a stop,
+  but its hand-off stopped on 124 tie nets without wires, which commit
+  f9ab9cb fixes;
+- the M2 wire that run 46's stream missed, which run 48's layout does not
+  show and which has not been traced;
 - the `clk` latency spread after routing (94 ps at SS, 60 ps aimed at), and
   the hold buffers (1,159 at the tree stage against a few hundred aimed at);
 - the trunk's non-default rule, which the tree stage assigns and the route
@@ -142,8 +155,9 @@ Open:
   sign-off's 40 s can reach, and which the bench may not load from inside
   the design;
 - the symbol inputs' hold in the timing model (`handoff-interface` in
-  `signoff/pending`);
-- the read crossbar's backward decode.
+  `signoff/pending`), not compared again on the new views;
+- the read crossbar's backward decode;
+- release 1.0, which waits for SIGNOFF PASS.
 
 ## Using the repository
 
