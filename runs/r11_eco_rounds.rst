@@ -212,12 +212,20 @@ without wire (EST-0027), and each route gave back about 30 ps. Its capture
 clock arrives 92 ps before its launch clock, 572.3 ps against 480.0 ps at
 SS, within the 94 ps spread of the ``clk`` registers that the tree leaves.
 
+Run 53 is ``make flow-eco NUM_CORES=12`` with the ECO of commit f9ab9cb,
+from run 48's detailed route. Its first round needed three attempts, the
+second stopping with DRT-1231 on the scan enable pin of
+``engine_array[1].engine_unit/store_read_active[1]``. The round's database
+has no signal net without wires, and its setup at SS was -11.8 ps once
+extracted. Run 53 had not finished its rounds when this record was written,
+so it has no row in the index.
+
 What failed or was not run
 ==========================
 
 - No run of this record reached a whole sign-off. Runs 51 and 52 stopped at
   the hand-off's SPEF step on the 124 unrouted tie nets. The fix of commit
-  f9ab9cb has not yet gone through a whole ECO stage and sign-off.
+  f9ab9cb has been seen only in run 53's first round.
 - Setup at SS stays about 10 ps short after three rounds. The repair's
   estimate of its own new nets, and the 92 ps of clock skew against the
   worst path, were read from the reports but not fixed.
