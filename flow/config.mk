@@ -88,11 +88,11 @@ ANTENNA_ROUNDS ?= 1
 
 # ECO
 # The stage has three rounds of repair on the extracted routes, and the first
-# ECO_ROUNDS of them repair. In run 47 the first two rounds took setup at SS
-# from -79.0 to -13.7 and -7.9 ps. Setup is repaired to a margin, since the nets that a round
-# routes again come out longer than the repair estimates. A round is tried
-# again while its route stops on pin access, and its last attempt of
-# ECO_ROUTE_ATTEMPTS routes the whole design.
+# ECO_ROUNDS of them repair. In run 55 the first round took setup at SS from
+# -79.0 to +14.7 ps and the second to +21.9 ps. Setup is repaired to a
+# margin, since the nets that a round routes again come out longer than the
+# repair estimates. A round is tried again while its route stops on pin
+# access, and its last attempt of ECO_ROUTE_ATTEMPTS routes the whole design.
 ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN_PS ?= 20
 ECO_ROUTE_ATTEMPTS ?= 4

@@ -104,6 +104,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # repairs before routing only estimated. Setup is repaired to a margin,
 # because the nets routed again after the round come out longer than the
 # repair estimates them. The hold buffers are freed for the hold repair only.
+#
+# Setup repair only sizes cells and swaps their threshold. A pin swap, a
+# clone or a removed buffer joins a pin to a net whose extracted network has
+# no node at that pin, so the repair times the pin with no wire. On run 53's
+# second round a swap of B and C on one OA211 dropped a 23.5 ps wire from
+# the worst path, the round counted +21.1 ps where the route gave -9.3 ps,
+# and sizing alone reached -4.0 ps. Rebuffering stopped run 54's third round
+# with RSZ-0074 on a net that the incremental global route had not connected.
 global_route -start_incremental
 if {$shared_ties} {
     set before [llength [$block getInsts]]
@@ -112,10 +120,88 @@ if {$shared_ties} {
     }
     puts "eco: [expr {[llength [$block getInsts]] - $before}] tie cells added"
 }
+
+# slew of the test nets
+# The test ports are constants in func, and repair_design leaves a constant
+# net alone. Their case analysis is lifted while it runs, because in run 55
+# the scan enable pins of six clock gates that the tree had split far from
+# their first copy were left at up to 393 ps of slew, against 320 ps.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
+
 if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 }
+
+# later capture clocks for the paths left
+# Sizing stops a few ps short on paths whose capture registers stand on the
+# earliest leaves of the tree, which routing spread from 53 to 94 ps. Such a
+# register gets a buffer of its own in front of its clock pin. The buffer
+# stays only where it raises the least setup slack of the register's paths,
+# in and out, and leaves the hold of its data input above the margin at both
+# corners, because hold repair can't buffer a path with little setup slack.
+# In run 55 the first round gave 32 registers of the scheduler such a buffer
+# of about 25 ps at SS, which took setup at SS from -11.2 to +14.1 ps, and
+# the routed round read +14.7 ps.
+
+# Each search frees the paths of the one before, so a slack is read at once.
+proc least_slack {args} {
+    set slacks [list 1.0]
+    foreach path [find_timing_paths {*}$args] {
+        lappend slacks [$path slack]
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc register_setup {inst} {
+    return [expr {min([least_slack -path_delay max -corner slow -to [sta_pin [$inst findITerm D]]],
+        [least_slack -path_delay max -corner slow -from [sta_pin [$inst findITerm CLK]]])}]
+}
+
+proc register_hold {inst} {
+    return [expr {min([least_slack -path_delay min -corner slow -to [sta_pin [$inst findITerm D]]],
+        [least_slack -path_delay min -corner fast -to [sta_pin [$inst findITerm D]]])}]
+}
+
+if {$setup_miss} {
+    set skew_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+    set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+    set kept 0
+    set tried 0
+    set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $setup_margin] {
+        sta::sta_to_db_pin [$path pin]
+    }]
+    foreach endpoint $endpoints {
+        set inst [$endpoint getInst]
+        if {[[$endpoint getMTerm] getName] ne "D" || [$inst findITerm CLK] eq "NULL" || [is_clock_gate $inst]} {
+            continue
+        }
+        set before [register_setup $inst]
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set buffer [buffer_before $clock_pin $skew_master clock_skew_$::env(ECO_ROUND)_$tried]
+        incr tried
+        set after [register_setup $inst]
+        if {$after > $before + 1e-12 && [register_hold $inst] >= $hold_margin} {
+            $buffer setDoNotTouch 1
+            incr kept
+            puts [format "eco: clock of %s later, least setup of its paths %.1f to %.1f ps" [$inst getName] \
+                [expr {$before * 1e12}] [expr {$after * 1e12}]]
+        } else {
+            set output [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+    }
+    puts "eco: $kept of $tried registers clocked later, setup [format %.1f [worst_slack -max -corner slow]] ps"
+}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
         -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
