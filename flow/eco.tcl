@@ -4,7 +4,6 @@ set SIGNOFF_MODE func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 
@@ -63,9 +62,24 @@ foreach inst [$block getInsts] {
 # The routes are extracted in a session of their own, because extraction
 # drops the router's patch wires from the database. Run 41's database,
 # written after it, carried 27,000 minimum area markers of the sign-off.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_FILE)
+#
+# The SDC takes the port budgets from the register nearest the mean clock
+# arrival, as the sign-off does, so it is read once the SPEF is. Read before
+# it, the reference stood 32 ps earlier, and run 56's rounds saw +27 ps on an
+# input path to a clock gate that the sign-off failed by 0.7 ps. The SPEF is
+# read again after the SDC, because the output loads that the SDC sets are
+# timed wrongly until it is.
+proc read_routed_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
+    read_sdc $::env(SDC_FILE)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
 }
+
+read_routed_parasitics
 report_tree_figures "routed"
 
 # shift-mode hold of the crossings
@@ -319,9 +333,7 @@ if {$::env(ECO_ROUND) == $::env(ECO_ROUNDS)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(SPEF_FILE)
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(SPEF_FILE)
-    }
+    read_routed_parasitics
     report_tree_figures "after eco"
     puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
