@@ -6,10 +6,8 @@ Racer-TCD is delivered as one hard block, ``racer_tcd``, for the receive path
 of an eight-port 1000BASE-T PHY. These notes give what the chip needs around
 it. The ports and registers are specified in the interface specification.
 
-The block is not signed off. Layout figures are those of run 41, the latest
-routed layout (flow of commit 63f16e0, detailed route bounded at 20
-iterations, no ECO round), unless another run is named. They will change
-with the layout that is released.
+The block is signed off at release 1.0. Layout figures are those of run 57,
+``make signoff`` of commit dfad745, unless another run is named.
 
 Clocks
 ======
@@ -17,18 +15,19 @@ Clocks
 ===========  ======  ========  =================================  ==========================
 clock        port    period    register clock arrival at SS       register clock arrival at FF
 ===========  ======  ========  =================================  ==========================
-core         clk     1.111 ns  483.1 to 576.6 ps, mean 523.9 ps   not recorded for run 41
-fabric       hclk    3.333 ns  523.9 to 552.3 ps, mean 535.0 ps   not recorded for run 41
+core         clk     1.111 ns  480.7 to 574.5 ps, mean 522.4 ps   254.8 to 320.2 ps, mean 281.4 ps
+fabric       hclk    3.333 ns  523.8 to 554.8 ps, mean 535.3 ps   276.1 to 293.9 ps, mean 283.4 ps
 ===========  ======  ========  =================================  ==========================
 
-The arrivals are run 41's, from the clock port to the clock pins of the
+The arrivals are run 57's, from the clock port to the clock pins of the
 block's 9,260 ``clk`` and 73 ``hclk`` registers on the extracted routes.
 ``hclk`` is padded to the latest leaf of ``clk``, because the shift mode times
 the two clocks against each other. The register files are clocked ahead of
-their wrapper registers by a planned 60 ps. At SS the port registers lie within 41 ps of the mean
-(port skew 0.041 ns), and the clock slew is at most 40 ps at TT. The FF
-arrival of the current tree is given by the clock-tree arcs of the FF timing
-model of the released views.
+their wrapper registers by a planned 60 ps. At SS the port registers lie within
+51.1 ps of the mean (the sign-off's bound is 55.6 ps), and the clock slew is at most
+52.4 ps at TT. Thirty-two registers of the scheduler have a buffer of their own in front
+of their clock pin, which the ECO stage added to meet setup, and they lie
+inside the ranges above.
 
 ``clk`` runs at 900 MHz. The port rate rule of the interface specification
 counts symbol spacing in ``clk`` cycles at that frequency, so a slower
@@ -93,8 +92,8 @@ The bench's sustained eight-port workload gave the same figures on the RTL and
 on a gate-level netlist:
 
 =================================  ==================  ==========================
-figure                             RTL, run 41's       placed and stitched
-                                   sign-off bench      netlist of run 48
+figure                             RTL, run 57's       routed netlist
+                                   sign-off bench      of run 57
 =================================  ==================  ==========================
 decision latency                   704 cycles          704 cycles
 latency spread                     0 cycles            0 cycles
@@ -102,10 +101,9 @@ decisions per microsecond          1000.6              1000.6
 least decision slack               95 cycles           95 cycles
 =================================  ==================  ==========================
 
-The netlist run is ``scripts/netlist_bench.sh`` on run 48's stitched
-database, a zero-delay simulation in Verilator with the kit's cell models.
-``make netlist-bench`` runs it on the routed database, which was not done for
-a signed-off layout.
+The netlist run is ``make netlist-bench``, which runs
+``scripts/netlist_bench.sh`` on run 57's final routed database, a zero-delay
+simulation in Verilator with the kit's cell models.
 
 Scan test
 =========
@@ -124,7 +122,7 @@ chains                             clock     length  polarity
 
 Chains 0 to 14 split the 9,260 ``clk`` flops into equal shares by column from
 west to east, and chain 15 holds the 73 ``hclk`` flops. The floorplan and scan
-check of run 41 found 9,333 scan flops on the 16 chains.
+check of run 57 found 9,333 scan flops on the 16 chains.
 
 In scan test ``test_mode`` is held at 1. ``scan_en`` at 1 shifts every chain
 and at 0 captures. Both clocks come from the tester at 100 MHz, and a capture
@@ -134,10 +132,9 @@ input. The clock gates take ``scan_en`` as their test enable, so capture
 observes the functional enables. In function ``test_mode`` and ``scan_en``
 must be held at 0.
 
-In run 41 the shift mode met setup at every corner and missed hold by 8 ps at
-FF on five endpoints, which ``signoff/pending`` lists. The shift of all 16
-chains was simulated on run 24's final netlist and passed, and CI simulates it
-on every placed netlist. It was not run on run 41's netlist.
+In run 57 the shift mode met setup and hold at every corner, hold by
+10.0 ps at the least. The shift of all 16 chains was simulated on run
+57's final netlist and passed, and CI simulates it on every placed netlist.
 
 Supply
 ======
@@ -176,10 +173,10 @@ register files, is at most 2% of the supply on each net, and the chip's
 grid, from its bumps to the crossings, may drop at most 1% (7 mV).
 
 =======  ==============  =====================
-net      block's share   sign-off, run 41
+net      block's share   sign-off, run 57
 =======  ==============  =====================
 VDD      2%              1.10%
-VSS      2%              1.22%
+VSS      2%              1.35%
 =======  ==============  =====================
 
 The sign-off adds the requirements' 2 mW to each register file's own power at
@@ -192,9 +189,9 @@ Pins and layers
 
 The abstract is 213.786 by 113.4 um. Signal pins are 24 nm wide on a 96 nm
 pitch, and the positions below run from the block's lower left corner. They
-are those of run 24's abstract. The floorplan places pins by the same rules
-on the same outline, and the floorplan check of run 41 held every pin to its
-edge and the clocks and resets to the middle of the south edge.
+were read from the abstracts of runs 56 and 57, which place every pin where
+run 24's did, and the floorplan check of run 57 held every pin to its edge
+and the clocks and resets to the middle of the south edge.
 
 =============================================  ======  =====  ===================
 pins                                           edge    layer  position, um
@@ -275,16 +272,11 @@ The model leaves the following to the top:
 * ``rst_n``, whose setup arc only bounds the path to the synchronizer, as the
   block's constraints do. The top should constrain it as an asynchronous
   input.
-* 10 ps of hold margin on ``sym*``, or flat timing of those paths with the
-  netlist and SPEF (row ``handoff-interface`` of ``signoff/pending``).
-
-The last item comes from the comparison of run 24's models with the netlist
-and SPEF, with ``BUFx4_ASAP7_75t_R`` drivers and 5 fF loads. The two were
-within 2 ps on every port but the symbol inputs. There the model lumps the 7
-to 11 fF of each input net at its pin, so the top's driver is timed into a
-heavier load than the real net presents. Setup is then up to 6.4 ps
-pessimistic and hold up to 8.2 ps optimistic at SS (5.0 and 5.5 ps at FF).
-Given the same transition at the pin, the two agreed exactly.
+``make handoff-interface`` compared run 57's models with the netlist and
+SPEF, with ``BUFx4_ASAP7_75t_R`` drivers and 5 fF loads. None of the 806
+figures of either corner differed by more than 3 ps, and the largest
+difference was 1.8 ps. Run 24's models had been up to 8.2 ps optimistic in
+the hold of the symbol inputs at SS, which is not seen on run 57's views.
 
 Hand-off views
 ==============
@@ -328,10 +320,9 @@ on a copy of the abstract with one pin on the wrong edge. ``make flow-paths``
 reports the worst setup and hold paths of each mode at SS and FF on the
 hand-off SPEF.
 
-The views were last written from run 24's database, where the view check and
-the edge case passed and ``make handoff-interface`` failed on the symbol
-inputs only, as the timing model section gives. No views have been written
-from run 41's layout.
+The released views are those of run 57, where the view check passed and
+``make handoff-interface`` passed at both corners. The edge case was last run
+on run 24's views.
 
 Library set-up
 ==============
@@ -379,5 +370,5 @@ No view lost a cell, and every written file equals the kit's, because the kit
 keeps its SLVT cells in files of their own, which the script never reads. The
 filter and the final check still guard against a kit that mixes them. The
 layout stream reads only the RVT and LVT cell layouts, and the SLVT count of
-``make final-checks`` found no SLVT cell among run 41's 121,898. Note that the kit
+``make final-checks`` found no SLVT cell among run 57's 122,467. Note that the kit
 links its FF RVT SIMPLE file to a later release (250407) of that library.

@@ -553,6 +553,14 @@ because a swap to LVT moved whole branches by up to 100 ps. The clock gates
 alone are open to the repairs at global route and in the ECO stage, which
 must buffer their enable nets.
 
+The ECO stage gives a register its own ``BUFx12`` in front of its clock pin
+where sizing leaves a path into it below the setup margin. The buffer, about
+25 ps at SS, stays only where the least setup slack of the register's paths
+in and out rises and the hold slack of its data pin stays at 10 ps or more at
+SS and FF. The registers so moved sit on the earliest leaves, so they stay
+inside the routed spread. The release run moved 32 registers of the
+scheduler this way.
+
 ================================================  ========================  ====
 figure                                            value                     run
 ================================================  ========================  ====
@@ -560,17 +568,19 @@ figure                                            value                     run
 ``clk`` latency at SS after the tree              493.5 to 546.4 ps, 53 ps  40
 hold buffers of the tree stage, func and shift    1,070 and 89              40
 ``clk`` latency at SS, global route               500.9 to 585.1 ps         40
-``clk`` latency at SS, routed                     483.1 to 576.6 ps, 94 ps  41
-``hclk`` latency at SS, routed                    523.9 to 552.3 ps         41
-port skew at SS, sign-off (limit 0.056 ns)        0.041 ns                  41
-clock slew at TT, sign-off (limit 60 ps)          40 ps                     41
+``clk`` latency at SS, routed                     480.7 to 574.5 ps, 94 ps  57
+``hclk`` latency at SS, routed                    523.8 to 554.8 ps         57
+port skew at SS, sign-off (limit 0.056 ns)        0.051 ns                  57
+clock slew at TT, sign-off (limit 60 ps)          52.4 ps                   57
 ================================================  ========================  ====
 
 The routed spread of ``clk`` is above the 60 ps aimed at. The latest leaves
 of run 41 are those behind the top level's gates ``_4577_`` and ``_4581_``
 and their clones, 564 to 577 ps, and the earliest are in ``bmu0``, ``bmu1``
 and the banks, 483 to 487 ps. Port skew passes, because the port registers
-lie within 41 ps of the mean.
+lie within 51.1 ps of the mean in run 57. The nearest to the bound is
+``scheduler/ready_count[6][2]``, one of the registers that the ECO stage
+clocked later.
 
 Power grid
 ==========

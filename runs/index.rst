@@ -8,9 +8,9 @@ up to run 13 and propagated clocks from run 14, and area is the placed
 standard-cell area without taps. The commit is that of the flow scripts, and each record names
 the RTL that its runs used.
 
-=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
+=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area, um2   record
-=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
+=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 1      af5aed9    place   n/a         n/a         n/a     n/a       n/a    n/a         r01_first_placement
 2      af5aed9    grid    failed      n/a         n/a     n/a       n/a    n/a         r01_first_placement
 3      af5aed9    place   failed      n/a         n/a     n/a       n/a    n/a         r01_first_placement
@@ -63,7 +63,12 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 50     0517318    eco     -0.010      -0.05       +0.023  0         0      n/a         r11_eco_rounds
 51     0517318    eco     -0.012      -0.09       +0.023  0         0      n/a         r11_eco_rounds
 52     6091a5f    eco     -0.011      -0.11       +0.023  0         0      n/a         r11_eco_rounds
-=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  =====================
+53     f9ab9cb    eco     -0.009      n/a         n/a     0         0      n/a         r12_sizing_and_capture_clocks
+54     trial      eco     -0.005      -0.02       +0.022  0         0      n/a         r12_sizing_and_capture_clocks
+55     trial      eco     +0.022      0.0         +0.023  0         0      n/a         r12_sizing_and_capture_clocks
+56     ef3411c    final   -0.001      -0.00       +0.022  0         0      n/a         r12_sizing_and_capture_clocks
+57     dfad745    final   +0.021      0.0         +0.022  0         0      n/a         r12_sizing_and_capture_clocks
+=====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their
 method, are recorded in r06_handoff_views.

@@ -10,20 +10,31 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed layout of run 46, and `runs/r46_congestion.png`
-the global route's congestion of the same run.
+The picture is the routed layout of run 57, and `runs/r46_congestion.png`
+the global route's congestion of run 46, whose stages up to the detailed
+route runs 48 to 57 reproduced exactly.
 
-The design is **not signed off**. No later run reached a whole
-sign-off. The last whole sign-off is that of run 46 (`runs/r10_stack_pads.rst`),
-a `make signoff RECORD=--record` of commit 1d9ef22 on 12 threads, resumed
-once, which ended SIGNOFF FAIL with 22 checks passed. Run 48
-(`runs/r11_eco_rounds.rst`) ran the ECO rounds of commit 1037ff2 on stages
-equal to run 46's, and its layout was signed off in part with
-`signoff run --only slack,electrical` and `--only lvs`. Setup at SS was
--0.008 ns on 7 endpoints, hold was met in both modes at every corner, the
-stream held every wire, and 264 pins at SS were over the slew limit, all on
-tie nets. The ECO splits those ties since commit 0517318. Setup and slew stand in
-`signoff/pending` with their causes.
+The block is **signed off**. Run 57 (`runs/r12_sizing_and_capture_clocks.rst`)
+is `make signoff RECORD=--record NUM_CORES=12` of commit dfad745, and
+`signoff run --release` on its build, with the renewed `signoff/pending`,
+ended SIGNOFF PASS with 29 checks passed and none open. Setup at SS is met by
+21 ps and hold at every corner in both modes by 10 ps. Run 57 reran the ECO
+stage and everything after it in the clone of run 56, which had run without a
+stop from a clean checkout of commit ef3411c and missed setup by 0.7 ps on
+one port path.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose figures are those of run 57.
+It contains the frozen RTL, the bench, the flow that builds the layout and
+the hand-off views from a clean checkout, the library set-up script, the
+constraints of both modes, the run records and the integration notes.
+`make signoff` writes the views into `build/racer_tcd/handoff/`: GDS, LEF
+abstract, flat netlist, SPEF at SS and FF, timing models at SS and FF with
+late and early views, and the SDC of each mode. No layout, netlist, SPEF or
+Liberty is committed, so the views must be built from the tag. The register
+files have no layout in the kit, and their power and timing are estimates on
+typical-only models. The items under Open below are not part of the release.
 
 ## RTL freeze
 
@@ -38,34 +49,31 @@ frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
 
 ## Targets and results
 
-The timing and slew figures come from run 48's partial sign-off, and the
-layout, clock, supply and own-check figures from run 46's whole sign-off and
-its `make final-checks` (the floorplan and scan check at 61.2% placed, 9,333
-scan flops on 16 chains, the SLVT count and the scan shift of the final
-netlist through all 16 chains). Function figures are those of the sign-off's
-bench, coverage and mutants checks of run 46. The workload on the gate-level
-netlist is in the integration notes.
+Every figure below comes from run 57's sign-off, `make signoff` of commit
+dfad745 (`runs/r12_sizing_and_capture_clocks.rst`), and from the project's
+own checks in the same run, unless another run is named. The workload on the
+gate-level netlist is in the integration notes.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS -0.008 ns, 7 endpoints, TNS -0.023 ns, after two ECO rounds (run 48) | open |
-| scan shift | 100 MHz | setup met at every corner | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +0.010 ns least (run 48) | met |
-| slew and capacitance | Liberty and sign-off limits | 264 pins over the slew limit at SS, all loads of two tie cells (run 48); none over capacitance | open |
-| clock tree | sign-off's skew and slew limits | port skew 0.041 ns at SS (limit 0.056 ns), clock slew 52.4 ps at TT (limit 60 ps) (run 46) | met |
-| SLVT instances | 0 | 0 of 122,091 cells of the final layout, tree and hold buffers included (run 46) | met |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +0.021 ns, no endpoint misses, TNS 0 | met |
+| scan shift | 100 MHz | setup met at every corner, least 4.80 ns at SS | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +0.010 ns least, at FF | met |
+| slew and capacitance | Liberty and sign-off limits | no pin over the slew or capacitance limit, the least slew margin 0.1 ps at SS | met |
+| clock tree | sign-off's skew and slew limits | port skew 0.051 ns at SS (limit 0.056 ns), clock slew 52.4 ps at TT (limit 60 ps) | met |
+| SLVT instances | 0 | 0 of 122,467 cells of the final layout, tree and hold buffers included | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
 | cells | about 50,000 | 50,071 synthesized, 49,916 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% at the floorplan, 61.2% placed and routed (run 46) | met |
+| starting utilization | 52% | 52.0% at the floorplan, 61.4% placed and routed | met |
 | outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
-| static IR drop | 3% per rail | 1.34% on VSS and 1.10% on VDD (run 46) | met |
-| DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation (run 46) | met |
-| LVS | clean | no short and no open (run 46); every database wire in the stream (run 48), where run 46 missed one M2 wire | met on run 48's layout |
+| static IR drop | 3% per rail | 1.35% on VSS and 1.10% on VDD | met |
+| DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation | met |
+| LVS | clean | no short and no open, and every database wire in the stream | met |
 | equivalence, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 156.4 mW, an estimate on the typical-only register file models (run 46) | no limit set |
+| power on the bench's workload | reported | 156.5 mW, an estimate on the typical-only register file models | no limit set |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
@@ -87,28 +95,27 @@ reference model, the RTL of every unit (frozen), the self-checking bench with
 twelve runs, the four-state check after reset, the function part of the
 sign-off with coverage and mutants in CI, the SLVT-free library set-up, the
 constraints of both modes, the flow from synthesis to GDS and the hand-off
-views, the scan shift simulation through all 16 chains, and one whole
-sign-off run of a routed layout.
+views, the scan shift simulation through all 16 chains, and a whole sign-off of the routed layout with every check passed (run 57).
 
 ## Closure since the first full pass
 
 | item | before (run 24) | now | run |
 |---|---|---|---|
 | spread of `clk` register latency at SS after the tree | 553.1 to 701.5 ps (148 ps) | 493.5 to 546.4 ps (53 ps) | 40, `runs/r09_routed_flow.rst` |
-| spread of `clk` register latency at SS, routed | 203 ps | 483.1 to 576.6 ps (94 ps) | 41 |
+| spread of `clk` register latency at SS, routed | 203 ps | 480.7 to 574.5 ps (94 ps) | 57 |
 | hold buffers of the tree stage, func and shift | 1,581 and 306 | 1,070 and 89 | 40 |
 | hold buffers of the repair at global route | none | 0 | 40 |
 | overflowed edges of the global route | 536 at a derating of 0.10 | 0 at 0.15, in 1 min 42 s | 40 |
 | setup at SS after the repair at global route | -0.277 ns, no repair | -0.011 ns, TNS -0.08 ns | 40 |
 | detailed route violations | 60,410 after 2 iterations | 0 after 11 | 46, `runs/r10_stack_pads.rst` |
 | DRC rules failing on the sampled windows | 28 | 0 | 42 |
-| static IR drop, VDD and VSS, sign-off | 9.4% and 10.4% | 1.10% and 1.22% | 41, `runs/r08_supply_grid.rst` |
-| port skew at SS, clock slew at TT | 0.118 ns, 73 ps | 0.041 ns, 40 ps | 41 |
+| static IR drop, VDD and VSS, sign-off | 9.4% and 10.4% | 1.10% and 1.35% | 57, `runs/r08_supply_grid.rst` |
+| port skew at SS, clock slew at TT | 0.118 ns, 73 ps | 0.051 ns, 52.4 ps | 57 |
 | LVS shorts and opens | 403 shorts | none | 46 |
-| setup at SS after the ECO stage | -0.369 ns, no ECO | -0.008 ns on 7 endpoints after two rounds | 48, `runs/r11_eco_rounds.rst` |
-| hold, both modes, every corner | -0.070 ns | +0.010 ns, shift-mode crossings included | 48 |
-| slew misses at SS | 2,701 pins | 264, all loads of two tie cells, which the ECO now splits | 48 |
-| timing model against netlist and SPEF | up to 68 ps optimistic | within 2 ps, but the symbol inputs' hold up to 8.2 ps optimistic | 24's views, `runs/r06_handoff_views.rst` |
+| setup at SS after the ECO stage | -0.369 ns, no ECO | +0.021 ns, no endpoint misses | 57, `runs/r12_sizing_and_capture_clocks.rst` |
+| hold, both modes, every corner | -0.070 ns | +0.010 ns, shift-mode crossings included | 57 |
+| slew misses at SS | 2,701 pins | 0 | 57 |
+| timing model against netlist and SPEF | up to 68 ps optimistic | within 1.8 ps on all 806 figures of each corner | 57 |
 
 The tree clones large clock gates by location, clusters the gates with the
 registers so that gated and free branches share the tree below the port,
@@ -119,9 +126,12 @@ files' stripes, and the integration notes require the chip to feed it from
 Pad straps every 25 um. The repair at global route runs in the session of
 the global route, with the incremental route after it bounded. The ECO stage
 runs up to three rounds on the extracted routes. Each splits shared tie
-cells, repairs slew, setup to a 20 ps margin and hold in both modes, and
-routes again only the nets whose pins changed, running the round again
-while the router stops on pin access (`runs/r11_eco_rounds.rst`).
+cells, repairs slew with the test ports' case analysis lifted, repairs setup
+to a 20 ps margin by sizing alone, gives a register that sizing leaves short
+a later clock where its own paths and hold have room, repairs hold in both
+modes, and routes again only the nets whose pins changed, running the round
+again while the router stops on pin access (`runs/r11_eco_rounds.rst`,
+`runs/r12_sizing_and_capture_clocks.rst`).
 
 Closed since run 24: the outline is fixed at the frozen RTL's core by the
 locked die area goal; the merge unit's clock-gate term that survived the
@@ -136,28 +146,24 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- setup at SS, about -0.010 ns after three ECO rounds. Each round's repair
-  reaches about +20 ps on the worst path, from `scheduler/engine_held[0]`
-  to `scheduler/dispatch_count[1]`, with nets that it takes without wire,
-  and each route of the changed nets gives back about 30 ps. The path's
-  capture clock arrives 92 ps before its launch clock;
-- one uninterrupted `make signoff` from a clean checkout of the current
-  commit. Run 51 went from a clean checkout of commit 0517318 without a stop,
-  but its hand-off stopped on 124 tie nets without wires, which commit
-  f9ab9cb fixes;
-- the M2 wire that run 46's stream missed, which run 48's layout does not
-  show and which has not been traced;
 - the `clk` latency spread after routing (94 ps at SS, 60 ps aimed at), and
-  the hold buffers (1,159 at the tree stage against a few hundred aimed at);
+  the hold buffers of the tree stage (1,070 against a few hundred aimed at);
+- the ECO stage's later clocks do not keep a port register inside the port
+  skew bound, and one of them, `scheduler/ready_count[6][2]`, sets the port
+  skew at 51.1 ps against 55.6 ps;
+- slew at SS passes with 0.1 ps to spare, because the ECO's slew repair has
+  no margin;
+- the block's 2% share of the IR drop, which no check holds (`ir-share` in
+  `signoff/pending`), though run 57 measured 1.35%;
+- one uninterrupted `make signoff` from a clean checkout of the released
+  commit. Run 56 was uninterrupted from a clean checkout of commit ef3411c,
+  and run 57 reran its ECO stage and everything after it with commit dfad745;
 - the trunk's non-default rule, which the tree stage assigns and the route
   stage takes off;
 - the symbols counter's bit 29, a mutant that no bench run within the
-  sign-off's 40 s can reach, and which the bench may not load from inside
-  the design;
-- the symbol inputs' hold in the timing model (`handoff-interface` in
-  `signoff/pending`), not compared again on the new views;
+  sign-off's 40 s can reach;
 - the read crossbar's backward decode;
-- release 1.0, which waits for SIGNOFF PASS.
+- `make handoff-edge-case` on run 57's views.
 
 ## Using the repository
 
