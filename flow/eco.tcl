@@ -306,7 +306,22 @@ if {[file exists $held_file]} {
     }
     close $channel
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again, $held_nets more at cells that stopped the router"
+
+# nets that the router cut before
+set broken_file $::env(BROKEN_NETS_FILE)
+set broken_nets 0
+if {[file exists $broken_file]} {
+    set channel [open $broken_file r]
+    foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name, which $broken_file names"
+        }
+        incr broken_nets [destroy_wire $net]
+    }
+    close $channel
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed] nets to route again, $held_nets more at cells that stopped the router, $broken_nets cut by it"
 global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATIONS) -allow_congestion -verbose
 
 # routing of the changed nets

@@ -255,7 +255,8 @@ define eco_round
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc$(1).rpt \
-		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna$(1).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/eco/held_cells$(1).txt flow/eco.sh)
+		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna$(1).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/eco/held_cells$(1).txt \
+		BROKEN_NETS_FILE=$(FLOW_BUILD)/eco/broken_nets$(1).txt ATTEMPT_LOG=$(FLOW_BUILD)/eco/attempt$(1).log flow/eco.sh)
 endef
 $(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
