@@ -143,11 +143,16 @@ foreach name $::env(CLOCK_LAYERS) {
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_nets [trunk_nets]
+
+# The nets from the clock ports to the root buffers keep default rules. With
+# the rule, the ECO route's repair of nearby nets cut both of them
+# (DRT-0206), and routed again whole they left three spacing violations on
+# M5 (runs 70 and 71).
+set trunk_nets [lmap net [trunk_nets] {expr {[llength [$net getBTerms]] ? [continue] : $net}}]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
+puts "cts: [llength $trunk_nets] trunk nets at double width and spacing, the port nets at default rules"
 
 # branch balance
 # Gates whose registers arrive well after the rest are fed from earlier nets
