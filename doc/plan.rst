@@ -559,7 +559,10 @@ depth. The steps are these:
    32 ps of hold at FF from it (2,602 hold buffers in run 39 against 1,070
    in run 40).
 6. The trunk nets, those that drive only buffers, get a rule of double width
-   and spacing and keep it through global and detailed routing. Wider wires
+   and spacing and keep it through global and detailed routing. The nets
+   from the clock ports to the root buffers keep default rules, because the
+   port pins stand at the least pitch and a wire at double spacing has no
+   room beside them. Wider wires
    lower the trunk's resistance, where one net carries a large part of the
    tree's load, and wider spacing keeps signal coupling off it. The rule and
    every clock net use M4 to M7, because M2 and M3 carry the cells' pin
@@ -600,8 +603,9 @@ SS and FF. A register on a path from an input port or to an output port is
 never moved, because the sign-off measures the port skew on those registers.
 
 The figures of the tree as built in run 70, the first run of this tree on
-the RTL of release 1.1, are these. Run 70 did not reach the sign-off, so the
-sign-off's own clock figures are release 1.0's (run 57).
+the RTL of release 1.1, are these. Run 71 took run 70's database through the
+sign-off as a trial, which failed, and its clock figures stand beside
+release 1.0's (run 57).
 
 ================================================  ========================  ====
 figure                                            value                     run
@@ -614,11 +618,20 @@ clock gates fed from earlier nets                 1                         70
                                                   mean 416.5 ps
 hold buffers of the tree stage, func and shift    548 and 65                70
 trunk nets with their rule after global route     19 of 19                  70
+trunk nets with their rule, port nets at default  17 of 17                  73
 ``clk`` latency at SS, routed, before the ECO     325.7 to 418.0 ps         70
 ``hclk`` latency at SS, routed, before the ECO    412.6 to 431.5 ps         70
 port skew at SS, sign-off (limit 0.056 ns)        0.051 ns                  57
+port skew at SS, sign-off, trial                  0.031 ns                  71
 clock slew at TT, sign-off (limit 60 ps)          52.4 ps                   57
+clock slew at TT, sign-off, trial                 106.8 ps, 321 pins over   71
 ================================================  ========================  ====
+
+Two parts of this tree fail the sign-off in run 71. The trunk's double
+width is not legal on M4 (M4.W.3) and gives non-rectangular joints on M5,
+and a gate that drives 32 registers itself leaves clock slew of up to
+106.8 ps at TT against the limit of 60 ps. Both must change before the tree
+can be released.
 
 The spread after the tree is above the 60 ps aimed at. Its causes are the
 builder's own skew at the leaves, about 50 ps, and the spread of the gates'

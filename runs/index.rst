@@ -81,6 +81,9 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 68     trial      resize  +0.022      0.0         n/a     n/a       n/a    n/a         r13_power_recovery
 69     9d41ae9    cts     failed      n/a         n/a     n/a       n/a    n/a         r13_power_recovery
 70     8f4f2f2    eco     -0.002      -0.00       +0.011  0         45     n/a         r13_power_recovery
+71     trial      final   -0.006      -0.01       +0.011  0         141    n/a         r13_power_recovery
+72     dfdb684    eco     stopped     n/a         n/a     0         45     n/a         r13_power_recovery
+73     d71ee68    eco     +0.002      0.0         +0.019  0         n/a    n/a         r13_power_recovery
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

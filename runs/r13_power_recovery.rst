@@ -1,12 +1,12 @@
 =============================================================
-Runs 58 to 70: register file clock gating and a balanced tree
+Runs 58 to 73: register file clock gating and a balanced tree
 =============================================================
 
 Release 1.0 drew 156.5 mW in the sign-off's workload run, and its clock tree
 was balanced by 1,103 padding buffers. These runs rebuild release 1.0 as the
 reference, gate the register files' clocks by their accesses, rebuild the
-clock tree so that its structure rather than padding balances it, and end in
-run 70, the release run of 1.1.
+clock tree so that its structure rather than padding balances it, and then
+take the new flow through its ECO rounds (runs 70 to 73).
 
 Run 58: release 1.0 rebuilt
 ===========================
@@ -133,8 +133,8 @@ choice of the branch's source used the delay measured on the first source's
 wire. Commit 8f4f2f2 makes the choice three times on the largest delay seen,
 and the same stage then gave 55.1 to 91.4 ps.
 
-Run 70: release 1.1
-===================
+Run 70: the first full run of the 1.1 flow
+==========================================
 
 Run 70 is ``make signoff RECORD=--record`` from a clean clone of commit
 8f4f2f2, the flow of runs 58 to 69 with all of the changes above. It ran
@@ -179,15 +179,172 @@ than the estimate's M5 wire, while the small ``hclk`` tree kept its estimate
 (412.6 to 431.5 ps); the two clocks are then 56 ps apart on average, which
 the shift mode times.
 
+Runs 71 and 72: the ECO's retry on a cut clock net
+==================================================
+
+Commit dfdb684 gives the ECO rounds a retry for DRT-0206. ``flow/eco.sh``
+reads the cut net's name from the attempt's own output, and the next attempt
+destroys that net's wire and routes it again whole. Run 71 ran the second
+ECO round alone in run 70's clone, at 3 threads beside run 72, with the
+committed scripts:
+
+=======  ==================================  ==============================
+attempt  nets routed again whole             result
+=======  ==================================  ==============================
+1        none                                DRT-0206 on ``clk``, as in run 70
+2        ``clk``                             DRT-0206 on ``hclk``
+3        ``clk``, ``hclk``                   routed, 3 violations after 64
+                                             iterations
+=======  ==================================  ==============================
+
+The three violations left are M5 spacing between the two clock port nets and
+the nets of the port pins beside them, at the south edge (x 106.8 to
+107.0 um)::
+
+    srcs: net:clk net:rst_n
+    srcs: net:clk net:hclk
+    srcs: net:hclk net:hresetn
+
+The four pins stand at the least pitch, where a wire at double spacing has
+no room. The rule serves the long trunk nets below the root buffers, and the
+port nets are driven by the chip, so commit d71ee68 keeps the port nets at
+default rules from the tree stage on, and the rule stays on the 17 trunk
+nets below them. The retry stays in the flow.
+
+Run 72 is ``make signoff`` from a clean clone of commit dfdb684, started
+beside run 71. Its stages up to the detailed route reproduced run 70 exactly,
+with the same violation count in every iteration of the detailed route. It
+was stopped by hand in its second ECO round once run 71 had shown where the
+retry ends.
+
+Run 71: the sign-off of the 1.1 flow on run 70's database
+=========================================================
+
+Run 71's clone was then taken on through a third ECO round, the final stage,
+the hand-off views and ``make signoff`` at 3 threads, to see the whole 1.1
+flow judged before a release run reached it. Its third round wrote its
+database and then crashed in OpenSTA while it read the SPEF for its closing
+report (``free(): invalid size`` in ``sta::Search::deleteTags``); release
+1.0's third rounds ran the same report without a crash. The stage's input
+hashes were renewed by hand so that make went on from that database. The
+run is a trial, because its clone carries run 70's tree stage and the ECO
+scripts of dfdb684, and its second round routed both port nets whole.
+
+The sign-off ended SIGNOFF FAIL with 21 checks passed. The power and clock
+figures are those that release 1.1 aims at:
+
+=============================================  ===================  ===================
+figure                                         run 58 (1.0)         run 71 (trial)
+=============================================  ===================  ===================
+power at the workload, sign-off                156.52 mW            87.46 mW
+register files, with the 36 mW adder           125.88 mW            62.11 mW
+cells that drive clock nets                    11.15 mW, 2,850      6.36 mW, 992
+registers                                      8.60 mW              8.60 mW
+hold buffers                                   0.06 mW, 1,105       0.04 mW, 452
+other cells                                    10.82 mW             10.36 mW
+bank clock duty, read and write                1.000, 1.000         0.324 to 0.331,
+                                                                    0.138 to 0.139
+store clock duty, read and write               1.000, 1.000         0.555, 0.553
+port skew at SS, ``clk``                       51.1 ps              30.9 ps
+setup at SS, sign-off                          +21.2 ps             -5.8 ps
+hold, least of every corner and mode           +10.0 ps             -5.6 ps (shift, FF)
+=============================================  ===================  ===================
+
+The checks that failed, and their causes as read from the reports:
+
+- ``drc`` and ``routing``: every one of the 141 routing markers touches a
+  ruled trunk net or the ``clk`` port net, and the kit's deck flags the
+  rule's own shapes::
+
+      fail rule/M4.W.3: 29 of 'M4 vertical width may not be an even integer
+          multiple of its minimum width'
+      fail rule/M5.AUX.3: 4 of 'M5 may not bend'
+      fail rules/Rect_Only/M5: 42 ... clknet_1_1_0_clk at 147.030 51.292 um
+      fail rules/Metal_Spacing/M4: 73 ... _0108_ and clknet_3_1__leaf_clk
+
+  A rule of double width is not legal on ASAP7's M4, and the wide wires'
+  joints on M5 are not rectangles. The trunk therefore cannot keep double
+  width through routing on these layers; a rule of double spacing at the
+  layers' own width, or a width of three times the least, is what remains
+  to try.
+- ``lvs`` and ``parasitics``: ``clk`` is open between its port and the root
+  buffer (``clkbuf_0_clk/A on M1 at 108.513 58.725 um does not reach port
+  clk``), a result of routing the port net again whole. Commit d71ee68 keeps
+  both port nets at default rules.
+- ``clocks``: 321 of the 9,333 clock pins exceed the clock slew limit of
+  60 ps at TT, the worst 106.8 ps. A reading of the clock pins at SS on the
+  sign-off's SPEF, by a script that is not kept,
+  puts 1,782 of the 6,052 pins behind ``ICGx8DC`` gates and 180 of the 432
+  behind ``ICGx5`` gates over 60 ps, against 127 of 3,067 behind ``BUFx12``
+  leaves. A gate that drives up to 32 registers itself, which balanced the
+  tree, leaves too much routed wire behind a single cell. The gates' load
+  limit, or a buffer below the largest gates, is the next change.
+- ``electrical``: the scan enable pins of two clock gate clones far from
+  their first copy reach 337.4 ps of slew against 320 ps. ``repair_design``
+  in the ECO rounds sees no extracted wire (EST-0027), so it does not see
+  these long nets, and they stay over the limit in every round.
+- ``slack``: setup at SS misses by 5.8 ps on
+  ``scheduler/engine_held[0]`` to ``engine_held[1]``, and hold in shift at
+  FF by 5.6 ps on 14 paths from ``scan_en`` to the AHB registers' scan
+  enable pins.
+- ``record``: power, cell area and setup differ from release 1.0's
+  ``runs/signoff.csv``, as they must. A plain ``make signoff`` of 1.1 can
+  pass only once the release run's figures are recorded and committed.
+
+Run 73: ``make signoff`` of commit d71ee68
+==========================================
+
+Run 73 is ``make signoff`` from a clean clone of commit d71ee68, started at
+12 threads when run 71 had shown the M5 markers at the port. The global
+route with the port nets at default rules had no overflow, setup at SS after
+its repair was -0.9 ps against run 70's -9.7 ps, and 17 of 17 trunk nets
+kept their rule. The detailed route took 4,501 s. Its ECO rounds then met
+the two faults that are left in them:
+
+- The second round's first attempt stopped with DRT-0206 on
+  ``clknet_3_5__leaf_clk``, a ruled trunk net below the root, so the cut is
+  not confined to the port nets. The retry routed that net again whole, and
+  the second attempt passed with setup at SS of +1.3 ps estimated.
+- The third round wrote its database and then crashed in OpenSTA as run 71's
+  had, while it read the SPEF for its closing report (``double free or
+  corruption``). The process hung after the crash and was stopped by hand.
+  Setup at SS on the routes at the start of that round was +2.2 ps and hold
+  +18.6 ps at SS and +8.2 ps at FF, with ``clk`` registers at 353.3 to
+  441.7 ps (mean 398.7 ps).
+
+The crash repeats, so the closing report of the last round must move to a
+session of its own. The stage's input hashes were renewed by hand, and make
+went on from the written database to the final stage and the sign-off,
+which had not ended when these notes were written. Run 73 is therefore not
+a run without a stop, and no release is made from it.
+
 What failed or was not run
 ==========================
 
-- The ECO rounds have no retry for DRT-0206, and the clock port's net with
-  the trunk's rule is not yet routed again by an ECO round.
-- Run 70 did not reach the sign-off. No figure of 1.1's power, port skew,
-  slew margin, routed spread or hold at sign-off exists yet, and release 1.1
-  is not made.
-- No run of the 1.1 flow from a clean checkout has reached a verdict.
+- No run of the 1.1 flow has passed the sign-off, and release 1.1 is not
+  made. Run 71, the only sign-off of a 1.1 layout, failed on the trunk's
+  double width (M4.W.3, M5.AUX.3 and the routing rules), on clock slew at
+  the gates' registers, on scan enable slew, on setup by 5.8 ps and on hold
+  in shift by 5.6 ps.
+- The trunk's double width breaks the kit's rules on M4 and M5, so the
+  issue's aim that the trunk keep double width and spacing through routing
+  cannot be met as it stands. A rule of spacing alone was not tried.
+- The gates that drive their registers without buffers, which balance the
+  tree, exceed the clock slew limit at TT on 321 pins. No tree with a lower
+  gate load was built.
+- The ECO's slew repair does not see routed wires. A step that gives each
+  load pin above the margin on the extracted slew a buffer of its own was
+  written and started on run 71's database, where it buffered 17 pins. Its
+  route and the slew after it were not read before this record, and the
+  step is not committed.
+- The last ECO round crashed in OpenSTA after it had written its database,
+  in run 71 at 3 threads and in run 73 at 12, and make went on only after
+  the stage's input hashes were renewed by hand. The closing report was not
+  moved to a session of its own.
+- Run 73's sign-off had not ended when this record was written, and its
+  figures are not in it.
+- A plain ``make signoff`` of 1.1 fails its ``record`` check until the
+  release run's figures are committed to ``runs/signoff.csv``.
 - The padding target of at most 200 buffers was missed by every attempt:
   667 (run 63), 484 (run 64), 441 (run 65) and 403 (run 70). Padding only
   branches a whole buffer early took 216 to 280 but spread the registers
@@ -202,5 +359,6 @@ What failed or was not run
   plain leaf order.
 - The store write term of the engine has no proof of equivalence
   (``runs/mutant_survivors.rst``).
-- Runs 59 to 68 ran at 2 to 4 threads beside other runs, and their figures
-  are not those of a 12-thread run, except where a stage was repeated there.
+- Runs 59 to 68 and 71 ran at 2 to 4 threads beside other runs, and their
+  figures are not those of a 12-thread run, except where a stage was
+  repeated there.

@@ -31,7 +31,7 @@ commit.
 | release | commit | state |
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
-| 1.1 | not made | work on main since 1.0, below; no run of it has reached the sign-off |
+| 1.1 | not made | work on main since 1.0, below; runs 70 to 73 of its flow, none signed off |
 
 Release 1.0 contains the frozen RTL, the bench, the flow that builds the
 layout and the hand-off views from a clean checkout, the library set-up
@@ -65,11 +65,36 @@ Main has moved on towards release 1.1, a power recovery
   a clean checkout needs no options. Main no longer rebuilds release 1.0's
   layout, because its RTL and flow have changed.
 
-Run 70, the first `make signoff` of this flow from a clean checkout, stopped
-in its second ECO round on a routing error of the clock port's net, which
-now keeps the trunk's rule (DRT-0206). Setup at SS after the first round was
--2.4 ps, routed. A retry of that round, tried in run 70's clone, did not
-trigger and was not committed.
+Run 70, the first `make signoff` of this flow from a clean checkout,
+stopped in its second ECO round when the detailed router cut the clock
+port's net, which kept the trunk's rule (DRT-0206). The ECO rounds now route
+a cut net again whole (commit dfdb684), and the port nets keep default
+rules (commit d71ee68), because the port pins stand at the least pitch and
+the retry left three M5 spacing violations beside them (run 71).
+
+Run 71 took run 70's database through the rest of the flow and the whole
+sign-off as a trial (`runs/r13_power_recovery.rst`). It ended SIGNOFF FAIL
+with 21 checks passed, but it measured the power that 1.1 aims at: 87.46 mW
+against 156.52 mW, with the register files' clocks at a duty of about 0.33
+read and 0.14 write on the banks. It also showed three faults of the 1.1
+flow that no earlier stage had shown:
+
+- The trunk's double width is not legal on ASAP7's M4 (M4.W.3) and makes
+  non-rectangular joints on M5, so every one of the sign-off's 141 routing
+  markers touches a ruled trunk net.
+- Clock gates that drive up to 32 registers without buffers exceed the
+  60 ps clock slew limit at TT on 321 of 9,333 clock pins.
+- The ECO's slew repair does not see routed wires, and two far clock gate
+  clones keep 337 ps of slew on their scan enable pins against 320 ps.
+
+Setup at SS missed by 5.8 ps and hold in shift at FF by 5.6 ps.
+
+Run 73, `make signoff` from a clean clone of commit d71ee68, met both of the
+ECO's remaining faults: the router cut a ruled trunk net below the root,
+which the retry mended, and the third round crashed in OpenSTA while it
+read the SPEF for its closing report, after it had written its database, as
+run 71's had. It was continued by hand from that database, so it is not a
+run without a stop, and release 1.1 is not made.
 
 ## RTL freeze
 
@@ -133,21 +158,22 @@ and it was removed (finding D2 of `doc/design_review.rst`).
 ## Targets of release 1.1
 
 Release 1.1 is to recover power with every target above held. The 1.0
-column is run 58; the 1.1 column is the flow on main, run 70, which has not
-reached the sign-off, so most of its figures do not exist yet.
+column is run 58. The main column is run 71, the sign-off of run 70's
+database as a trial, which failed, so none of its figures is signed off.
 
-| figure | 1.0 (run 58) | 1.1 target | main (run 70) | state |
+| figure | 1.0 (run 58) | 1.1 target | main (run 71, trial) | state |
 |---|---|---|---|---|
-| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | not measured | open |
-| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | not measured | open |
-| register file clock duty in the workload | 1.000 on every pin | by access | bank 0.327 read, 0.139 write (RTL bench) | in the RTL |
-| `clk` padding buffers | 1,103 | at most 200 | 403 | missed, see pending |
-| `clk` latency at SS, after the tree | 493.5 to 546.4 ps, mean 519.3 | | 379.5 to 453.2 ps, mean 416.5 | |
-| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 366.8 ps, 92.3 ps before the ECO | spread missed, mean not signed off |
-| hold buffers, tree stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 548 + 65 at the tree stage | missed, see pending |
-| least slew margin at SS | 0.1 ps | at least 10% of the limit | repaired to 10%, not signed off | open |
-| port skew at SS (sign-off) | 52.2 ps | at most 50 ps | not measured | open |
-| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | -2.4 ps after the first ECO round | open |
+| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | 87.5 mW | met in the trial |
+| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | 6.36 mW, 992 cells (43% lower) | met in the trial |
+| register file clock duty in the workload | 1.000 on every pin | by access | banks 0.324 to 0.331 read, 0.138 to 0.139 write; stores 0.555 and 0.553 | met in the trial |
+| `clk` padding buffers | 1,103 | at most 200 | 403 (run 70) | missed, see pending |
+| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 366.8 ps, 92.3 ps | spread missed |
+| hold buffers, tree stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 548 + 65 at the tree stage (run 70) | missed, see pending |
+| least slew margin at SS | 0.1 ps | at least 10% of the limit | two scan enable pins over the limit | missed |
+| clock slew at TT (sign-off limit 60 ps) | 52.4 ps | held | 106.8 ps, 321 pins over | missed |
+| port skew at SS (sign-off) | 51.1 ps | at most 50 ps | 30.9 ps | met in the trial |
+| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | -5.8 ps, -5.6 ps (shift, FF) | missed |
+| routing and DRC of the trunk's rule | no rule kept | rule kept, clean | 141 routing markers, M4.W.3 and M5.AUX.3 | missed |
 
 ## Status
 
@@ -208,15 +234,21 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 Open:
 
 - release 1.1: a `make signoff` of the 1.1 flow from a clean checkout, with
-  no stop, that passes. Run 70 stopped in its second ECO round on DRT-0206
-  on the clock port's net, for which the ECO rounds have no retry; the
-  targets of 1.1 above that it did not reach stay open;
+  no stop, that passes. Run 71's sign-off failed on the trunk's double
+  width, which the kit's rules forbid on M4, on clock slew behind the
+  gates that drive their registers directly, on scan enable slew that the
+  ECO's repair does not see, and on setup and hold by under 6 ps. Each
+  needs a change to the flow, and a plain `make signoff` of 1.1 then also
+  needs the release run's figures in `runs/signoff.csv`;
+- the last ECO round crashes in OpenSTA after writing its database, while it
+  reads the SPEF for its closing report (runs 71 and 73), so that report
+  must move to a session of its own;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
 - the trunk's rule costs the detailed route 3.6 times the time of 1.0's and
   left 45 violations for the ECO rounds in run 70, and the routed `clk`
-  arrives about 56 ps ahead of `hclk`, whose small tree gains little from
-  the rule;
+  arrives about 57 ps ahead of `hclk` (run 71), whose small tree gains
+  little from the rule;
 - clock nets are not routed ahead of signal nets, which neither router here
   can order;
 - the block's 2% share of the IR drop, which no check holds (`ir-share` in
