@@ -314,9 +314,20 @@ the two faults that are left in them:
 
 The crash repeats, so the closing report of the last round must move to a
 session of its own. The stage's input hashes were renewed by hand, and make
-went on from the written database to the final stage and the sign-off,
-which had not ended when these notes were written. Run 73 is therefore not
-a run without a stop, and no release is made from it.
+went on from the written database to the final stage and the sign-off.
+Run 73 is therefore not a run without a stop, and no release is made from
+it. The sign-off had not ended when these notes were written. Its checks
+that had reported by then:
+
+==========================  ======  ==============================================
+check                       result  figure
+==========================  ======  ==============================================
+slack, every mode, corner   pass    36 of 36 items
+lvs, parasitics             pass    no open, every net extracted
+electrical                  fail    ``_3132_/Y`` 23.33 fF at FF, limit 23.04 fF
+routing                     fail    89 markers, every one on a ruled trunk net
+                                    (M4 and M5 spacing, Rect_Only on M5)
+==========================  ======  ==============================================
 
 What failed or was not run
 ==========================
@@ -341,8 +352,9 @@ What failed or was not run
   in run 71 at 3 threads and in run 73 at 12, and make went on only after
   the stage's input hashes were renewed by hand. The closing report was not
   moved to a session of its own.
-- Run 73's sign-off had not ended when this record was written, and its
-  figures are not in it.
+- Run 73's sign-off had not ended when this record was written. Its
+  clocks, drc, power figure, gatesim, mutants and rtl results are not in
+  it.
 - A plain ``make signoff`` of 1.1 fails its ``record`` check until the
   release run's figures are committed to ``runs/signoff.csv``.
 - The padding target of at most 200 buffers was missed by every attempt:

@@ -94,7 +94,10 @@ ECO's remaining faults: the router cut a ruled trunk net below the root,
 which the retry mended, and the third round crashed in OpenSTA while it
 read the SPEF for its closing report, after it had written its database, as
 run 71's had. It was continued by hand from that database, so it is not a
-run without a stop, and release 1.1 is not made.
+run without a stop, and release 1.1 is not made. Its sign-off met setup and
+hold at every corner and mode and passed LVS, and failed on 89 routing
+markers of the trunk's rule and on one pin 0.3 fF over its capacitance
+limit at FF; the rest had not reported at this commit.
 
 ## RTL freeze
 
