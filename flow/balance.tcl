@@ -343,56 +343,46 @@ proc pin_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Groups of pins by location, k-means from seeds spread along the longer
-# side of their bounding box.
-proc location_groups {iterms count} {
-    set points [lmap iterm $iterms {pin_location $iterm}]
+# Groups of pins by location, cut in two across the longer side of their
+# bounding box until each part is one group, each part in proportion to
+# the groups that it holds. The groups are thus of even size. The k-means
+# groups before them ranged up to 57 loads where 32 were asked for (run
+# 71), and their clock pins were the clock slew misses of the sign-off.
+proc split_points {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -real -index $axis $points]
-    set centers {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend centers [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-        set members [lrepeat $count {}]
-        set index 0
-        foreach point $points {
-            set best 0
-            set best_distance inf
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centers $i] cx cy
-                set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-                if {$distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] $index]
-            incr index
-        }
-        set centers {}
-        foreach group $members {
-            if {![llength $group]} {
-                lappend centers [list 0 0]
-                continue
-            }
-            set sx 0.0
-            set sy 0.0
-            foreach i $group {
-                set sx [expr {$sx + [lindex $points $i 0]}]
-                set sy [expr {$sy + [lindex $points $i 1]}]
-            }
-            lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-        }
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_points [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc location_groups {iterms count} {
+    set points {}
+    set index 0
+    foreach iterm $iterms {
+        lappend points [concat [pin_location $iterm] $index]
+        incr index
     }
     set groups {}
-    foreach group $members center $centers {
-        if {[llength $group]} {
-            lappend groups [list $center [lmap i $group {lindex $iterms $i}]]
+    foreach part [split_points $points $count] {
+        if {![llength $part]} {
+            continue
         }
+        set sx 0.0
+        set sy 0.0
+        foreach point $part {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        lappend groups [list [list [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]] \
+            [lmap point $part {lindex $iterms [lindex $point 2]}]]
     }
     return $groups
 }
@@ -402,7 +392,7 @@ proc location_groups {iterms count} {
 # which its enable pays for. Each such gate is therefore cloned, with the
 # same clock and enable, once for each group of its loads by location, and
 # each clone stands at the centre of its group.
-proc split_clock_gates {limit} {
+proc split_clock_gates {limit span} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set gates 0
@@ -416,10 +406,16 @@ proc split_clock_gates {limit} {
             continue
         }
         set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] <= $limit} {
+        set points [lmap iterm $loads {pin_location $iterm}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set count [expr {max(int(ceil([llength $loads] / double($limit))), int(ceil($extent / $span)))}]
+        if {$count <= 1} {
             continue
         }
-        set groups [location_groups $loads [expr {int(ceil([llength $loads] / double($limit)))}]]
+        set groups [location_groups $loads $count]
         set index 0
         foreach group $groups {
             lassign $group center members
@@ -449,5 +445,5 @@ proc split_clock_gates {limit} {
         }
         incr gates
     }
-    puts "tree: $gates clock gates over $limit loads split into $clones more"
+    puts "tree: $gates clock gates over $limit loads or $span um split into $clones more"
 }

@@ -45,7 +45,7 @@ if {[dict size $macro_clock_pins] < 18} {
 # clock gates with their loads
 # The clones are legalized before the tree is built around them, because a
 # group's centre can fall on a macro.
-split_clock_gates $::env(CLOCK_GATE_LOADS)
+split_clock_gates $::env(CLOCK_GATE_LOADS) $::env(CLOCK_GATE_SPAN)
 
 # Each register clock gate drives its loads itself, in a cell strong enough
 # for 32 of them (49 ps at SS with 30 fF). Behind the synthesized ICGx1 the
@@ -99,6 +99,29 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
     -clk_nets [lmap port {clk hclk} {[[$block findBTerm $port] getNet] getName}]
 set_propagated_clock [all_clocks]
 
+# leaf buffers of the clock gates
+# A gate's clock pin takes 5.5 fF, twelve registers' worth, and the
+# builder's BUFx8 leaves with four gates reached 62 ps of slew at SS on the
+# estimated wires. Each leaf buffer that drives a gate is made stronger
+# before the branches are measured and balanced.
+set leaf_master [$db findMaster $::env(CLOCK_GATE_LEAF_BUFFER)]
+set strengthened 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]
+            || [[$driver getInst] getMaster] eq $leaf_master} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+            [$driver getInst] swapMaster $leaf_master
+            incr strengthened
+            break
+        }
+    }
+}
+puts "cts: $strengthened leaf buffers of clock gates made $::env(CLOCK_GATE_LEAF_BUFFER)"
+
 # tree cells as built
 set built {}
 foreach inst [$block getInsts] {
@@ -133,13 +156,18 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $moved] 0 4] {
     puts [format "cts: %s moved %.1f um" {*}$entry]
 }
 
-# trunk at double width and spacing
+# trunk at double spacing
+# The trunk keeps the default width, because the kit forbids an even
+# multiple of the least width on M4 to M7 (M4.W.3 and the like), and a wider
+# wire on M5 met the narrower vias of its branches in bends (M5.AUX.3). Run
+# 71 routed the trunk at double width, and every one of its 141 routing
+# markers and 33 DRC markers lay on the trunk.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name $::env(CLOCK_LAYERS) {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -152,7 +180,7 @@ set trunk_nets [lmap net [trunk_nets] {expr {[llength [$net getBTerms]] ? [conti
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "cts: [llength $trunk_nets] trunk nets at double width and spacing, the port nets at default rules"
+puts "cts: [llength $trunk_nets] trunk nets at double spacing, the port nets at default rules"
 
 # branch balance
 # Gates whose registers arrive well after the rest are fed from earlier nets

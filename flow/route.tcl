@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # trunk rule
-# The trunk keeps the double width and spacing of the tree stage. With the
+# The trunk keeps the double spacing of the tree stage. With the
 # tree of release 1.0 the router, with overflow left, took the rule off one
 # net at a time and routed again, a few minutes each (runs 33 and 34), and
 # the trunk was routed at default rules. The stage reports the nets that
@@ -41,14 +41,6 @@ report_tree_figures "global route"
 write_db $::env(GLOBAL_ROUTE_DB)
 
 protect_clock_tree
-
-# Clock gates stay open to the repairs, which must buffer their enable nets
-# and stop with RSZ-3006 where a gate is dont_touch.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_clock_gate $inst]} {
-        $inst setDoNotTouch 0
-    }
-}
 
 # repair on the routes
 # The repair works at both corners on the routed parasitics. Its cells are

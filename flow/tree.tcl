@@ -125,7 +125,10 @@ proc ancestor_nets {net} {
 # Repair would otherwise swap tree buffers to LVT to speed up the launch of a
 # critical path, which moved the latency of whole branches by up to 100 ps
 # and broke the balance of the tree. Every cell that drives a clock net is
-# therefore kept out of the repairs after the tree.
+# therefore kept out of the repairs after the tree. Clock gates stay open
+# to them, because the repairs must buffer their enable nets and stop where
+# a gate is dont_touch (RSZ-3006 at global route, ODB-0370 at the tree stage
+# once the gates were split to 16 loads).
 proc protect_clock_tree {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -133,7 +136,7 @@ proc protect_clock_tree {} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] && ![is_clock_gate [$iterm getInst]]} {
                 [$iterm getInst] setDoNotTouch 1
                 incr count
             }
