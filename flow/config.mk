@@ -55,17 +55,24 @@ REPAIR_ROUNDS ?= 4
 CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_R
 CLOCK_LAYERS ?= M4 M5 M6 M7
-CLOCK_CLUSTER_SIZE ?= 8
+# Leaf clusters of four sinks, because the clock gates are the sinks that
+# the builder sees, each with the clock pin load of twelve registers.
+CLOCK_CLUSTER_SIZE ?= 4
 CLOCK_CLUSTER_DIAMETER ?= 20
-# A clock gate with more loads is cloned by location before the tree.
-CLOCK_GATE_LOADS ?= 32
+# A clock gate with more loads, or with loads spread over a larger half
+# perimeter in um, is cloned by location before the tree. At 32 loads and no
+# bound on the spread, 321 clock pins of run 71 missed the sign-off's clock
+# slew limit of 60 ps at TT.
+CLOCK_GATE_LOADS ?= 16
+CLOCK_GATE_SPAN ?= 30
+CLOCK_GATE_LEAF_BUFFER ?= BUFx12_ASAP7_75t_R
 CLOCK_PAD_BUFFER ?= BUFx12_ASAP7_75t_R
 # every clock gate, so that it drives its loads without a tree below it
 CLOCK_GATE_CELL ?= ICGx8DC_ASAP7_75t_R
 CLOCK_INNER_GATE_CELL ?= ICGx5_ASAP7_75t_R
 CLOCK_FEED_BUFFER ?= BUFx4_ASAP7_75t_R
 # free registers behind each leaf buffer of their own
-CLOCK_FREE_GROUP ?= 24
+CLOCK_FREE_GROUP ?= 16
 # Early branches are padded up to this percentile of the register arrivals,
 # a branch once it is early by this share of a pad buffer's delay.
 CLOCK_BALANCE_PERCENTILE ?= 97
@@ -112,6 +119,8 @@ ANTENNA_ROUNDS ?= 1
 ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN_PS ?= 20
 ECO_ROUTE_ATTEMPTS ?= 4
+# the buffer in front of loads that the extracted wires put near a limit
+ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # final stage and layout stream
 # The filler placer fills each gap with fillers of its neighbours' flavor.

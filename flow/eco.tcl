@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/tree.tcl
+source $::env(FLOW_DIR)/balance.tcl
 set SIGNOFF_MODE func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -92,26 +93,55 @@ foreach from [list [get_clocks hclk] [get_clocks clk] [get_cells registers/opera
     sta::unset_path_exceptions -hold -from $from
 }
 
+# pins near their slew or capacitance limit
+# A report line gives the pin, its limit, its slew or load and the slack.
+proc margin_pins {check} {
+    set share [expr {1.0 - $::env(ELECTRICAL_MARGIN_PERCENT) / 100.0}]
+    tee -quiet -variable text [list report_check_types -max_$check -max_count 5000]
+    set pins {}
+    set header 0
+    foreach line [split $text \n] {
+        if {[regexp {^Pin\s+Limit\s+\S+\s+Slack$} [string trim $line]]} {
+            set header 1
+        } elseif {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)( \((VIOLATED|MET)\))?$} [string trim $line] \
+                -> name limit value]} {
+            if {$value > $share * $limit} {
+                lappend pins $name
+            }
+        } elseif {$header && ![regexp {^(-+|\s*|max .*)$} [string trim $line]]} {
+            error "eco: unparsed line of the $check report: $line"
+        }
+    }
+    if {!$header} {
+        error "eco: the $check report has no table"
+    }
+    return $pins
+}
+
+proc margin_count {} {
+    set test_ports [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_ports
+    set count [expr {[llength [margin_pins slew]] + [llength [margin_pins capacitance]]}]
+    set_case_analysis 0 $test_ports
+    return $count
+}
+
+set margin_misses [margin_count]
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $shared_ties shared tie cells"
-if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $shared_ties)} {
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $margin_misses pins within the margin, $shared_ties shared tie cells"
+if {![info exists ::env(OUTPUT_DB)]} {
+    exit
+}
+if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $margin_misses || $shared_ties)} {
     puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
     exit
 }
 
 protect_clock_tree
-
-# Clock gates stay open to the repairs, which must buffer their enable nets
-# and stop with RSZ-3006 where a gate is dont_touch.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_clock_gate $inst]} {
-        $inst setDoNotTouch 0
-    }
-}
 
 # repair on the extracted parasitics
 # Slew and capacitance are repaired first, on the routed wires that the
@@ -143,6 +173,107 @@ if {$shared_ties} {
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN_PERCENT) -cap_margin $::env(ELECTRICAL_MARGIN_PERCENT)
+
+# slew and capacitance on the extracted wires
+# repair_design times the routed nets by its own estimates (EST-0027), and
+# on run 71 it left the scan enable pins of two far clock gate clones at
+# 337 ps of slew against 320 ps. Loads that the extracted wires still put
+# within the margin, or the far half of the loads of a driver within it,
+# are moved behind a buffer halfway between the driver and those loads,
+# eight loads at most to a buffer.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_loads {net loads master name} {
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [pin_center $iterm] load_x load_y
+        set x [expr {$x + $load_x / double([llength $loads])}]
+        set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+    if {$driver ne "NULL"} {
+        lassign [pin_center $driver] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+}
+
+proc far_loads {net} {
+    set driver [$net getFirstOutput]
+    lassign [pin_center $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_center $iterm] x y
+            lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+    }
+    set loads [lsort -real -decreasing -index 1 $loads]
+    return [lmap entry [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]] {lindex $entry 0}]
+}
+
+set buffered {}
+set skipped 0
+foreach check {slew capacitance} {
+    foreach name [margin_pins $check] {
+        if {[string first / $name] < 0} {
+            incr skipped
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: no pin $name, which the $check report names"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            incr skipped
+            continue
+        }
+        if {[dict exists $buffered [$net getName]]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            dict set buffered [$net getName] [far_loads $net]
+        } else {
+            dict lappend loads_within [$net getName] $iterm
+        }
+    }
+}
+if {[info exists loads_within]} {
+    dict for {name loads} $loads_within {
+        if {![dict exists $buffered $name]} {
+            dict set buffered $name $loads
+        }
+    }
+}
+set electrical_master [[ord::get_db] findMaster $::env(ECO_ELECTRICAL_BUFFER)]
+set index 0
+dict for {name loads} $buffered {
+    if {![llength $loads]} {
+        continue
+    }
+    foreach group [location_groups $loads [expr {int(ceil([llength $loads] / 8.0))}]] {
+        buffer_loads [$block findNet $name] [lindex $group 1] $electrical_master electrical_$::env(ECO_ROUND)_$index
+        incr index
+    }
+}
+puts "eco: $index nets within the electrical margin buffered, $skipped ports and clock pins left to the sign-off"
 set_case_analysis 0 $test_ports
 
 if {$setup_miss} {
@@ -354,13 +485,3 @@ unset route_log
 check_antennas -report_file $::env(ANTENNA_REPORT)
 
 write_db $::env(OUTPUT_DB)
-
-# timing after the last round
-if {$::env(ECO_ROUND) == $::env(ECO_ROUNDS)} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(SPEF_FILE)
-    read_routed_parasitics
-    report_tree_figures "after eco"
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-}

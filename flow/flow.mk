@@ -171,6 +171,7 @@ CTS_DB := $(FLOW_BUILD)/cts_repair/$(DESIGN).cts.odb
 CTS_TIMING_REPORTS := $(FLOW_BUILD)/cts_timing/func.rpt $(FLOW_BUILD)/cts_timing/shift.rpt
 CTS_SETTINGS := CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_LAYERS="$(CLOCK_LAYERS)" \
 	CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) CLOCK_GATE_LOADS=$(CLOCK_GATE_LOADS) \
+	CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN) CLOCK_GATE_LEAF_BUFFER=$(CLOCK_GATE_LEAF_BUFFER) \
 	MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) EARLY_MACRO_CLOCK_PS=$(EARLY_MACRO_CLOCK_PS) \
 	CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
 	HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) REPAIR_PASSES=$(REPAIR_PASSES) \
@@ -243,8 +244,10 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 
 # timing repair on the extracted routes
 # Each round extracts the routes in a session of its own and repairs them in
-# the next. A round with nothing to repair, or any round past ECO_ROUNDS,
-# passes its database on unchanged after its timing is reported.
+# the next. A round with nothing to repair passes its database on unchanged
+# after its timing is reported. The last round's result is extracted and
+# reported in two more sessions, because reading the SPEF in the session
+# that had routed crashed OpenSTA in runs 71 and 73.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
 define eco_round
 	$(call run_stage,eco,extract$(1),INPUT_DB=$(2) SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef \
@@ -252,19 +255,24 @@ define eco_round
 	$(call run_stage,eco,eco$(1),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
 		ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 		ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
-		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
+		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc$(1).rpt \
 		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna$(1).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/eco/held_cells$(1).txt \
 		BROKEN_NETS_FILE=$(FLOW_BUILD)/eco/broken_nets$(1).txt ATTEMPT_LOG=$(FLOW_BUILD)/eco/attempt$(1).log flow/eco.sh)
 endef
-$(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
+$(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
-	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(CTS_SETTINGS)))
+	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	$(call eco_round,1,$(DROUTE_DB),$(FLOW_BUILD)/eco/$(DESIGN).round1.odb)
 	$(call eco_round,2,$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb)
 	$(call eco_round,3,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$@)
+	$(call run_stage,eco,extract4,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef \
+		openroad -exit -no_splash flow/extract.tcl)
+	$(call run_stage,eco,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) \
+		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
+		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef openroad -exit -no_splash flow/eco.tcl)
 
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
