@@ -11,9 +11,15 @@ dropped = 0
 
 # A last point with no extension that lies within half the narrowest width of
 # the point before it is inside that segment's own extension, so leaving it
-# out does not change the wire.
+# out does not change the wire. A wire of only these two points is kept,
+# because nothing else draws it: run 78 lost three such 3 nm wires on M2.
+first_point = re.compile(r"\bM\d+\s+$")
+
+
 def drop_stub(match):
     global dropped
+    if first_point.search(match.string[max(0, match.start() - 8):match.start()]):
+        return match.group(0)
     x, y, space, stub_x, stub_y = match.groups()
     if stub_y == "*":
         start, end = x, stub_x
