@@ -6,10 +6,12 @@ Racer-TCD is delivered as one hard block, ``racer_tcd``, for the receive path
 of an eight-port 1000BASE-T PHY. These notes give what the chip needs around
 it. The ports and registers are specified in the interface specification.
 
-These notes describe release 1.0 (commit a4fad5e). Main has moved on since, with the register
-file clocks gated by their accesses and a rebuilt clock tree, and its figures are not yet
-signed off. The block is signed off at release 1.0. Layout figures are those of run 57,
-``make signoff`` of commit dfad745, unless another run is named.
+These notes describe release 1.0 (commit a4fad5e), whose layout figures are
+those of run 57, ``make signoff`` of commit dfad745, unless another run is
+named. Release 1.1 gates the register file clocks by their accesses and
+rebuilds the clock tree. Its interface, resets, scan and supply feed are
+those of release 1.0, and its clock arrivals are given below. Its other
+figures are in the README and in the run record of runs 74 to 78.
 
 Clocks
 ======
@@ -30,6 +32,17 @@ their wrapper registers by a planned 60 ps. At SS the port registers lie within
 52.4 ps at TT. Thirty-two registers of the scheduler have a buffer of their own in front
 of their clock pin, which the ECO stage added to meet setup, and they lie
 inside the ranges above.
+
+In release 1.1 (run 78) the arrivals on the extracted routes are these. At
+SS the port registers lie within 32.2 ps of the mean, and the clock slew is
+at most 58.9 ps at TT.
+
+===========  ======  ========  =================================  ==========================
+clock        port    period    register clock arrival at SS       register clock arrival at FF
+===========  ======  ========  =================================  ==========================
+core         clk     1.111 ns  337.2 to 395.0 ps, mean 362.9 ps   178.7 to 219.9 ps, mean 196.5 ps
+fabric       hclk    3.333 ns  386.8 to 395.1 ps, mean 390.9 ps   204.5 to 210.1 ps, mean 207.2 ps
+===========  ======  ========  =================================  ==========================
 
 ``clk`` runs at 900 MHz. The port rate rule of the interface specification
 counts symbol spacing in ``clk`` cycles at that frequency, so a slower

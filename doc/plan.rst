@@ -536,10 +536,13 @@ depth. The steps are these:
 1. The CLK pins of the two clock gates of each of the 18 macros are taken off
    the clock net, because the builder puts macros on a tree of their own and
    ignores their latency.
-2. Every clock gate with more than 32 loads is cloned, once for each group of
-   its loads by location, and each clone stands at the centre of its group.
-   A gate of a whole unit otherwise got a deep branch and was clocked 300 to
-   400 ps ahead of its registers, which its enable paid for.
+2. Every clock gate with more than 16 loads, or with loads spread over more
+   than 30 um of half perimeter, is cloned, once for each group of its loads
+   by location, and each clone stands at the centre of its group. The groups
+   are cut in halves along the longer side of their box until they are of
+   even size. A gate of a whole unit otherwise got a deep branch and was
+   clocked 300 to 400 ps ahead of its registers, which its enable paid for,
+   and a gate of more loads or a wider spread misses the clock slew limit.
 3. Every register clock gate becomes an ``ICGx8DC``, which drives its loads
    without buffers below it (49 ps at SS into 30 fF). A gate behind another
    gate, as in the equalizer, becomes an ``ICGx5``, whose clock pin loads the
@@ -547,24 +550,27 @@ depth. The steps are these:
    ``ICGx1`` the builder had added three levels of buffers, and the gated
    registers arrived 107 ps after the free ones.
 4. The free registers of each clock port are put behind ``BUFx12`` leaf
-   buffers of their own, in groups of 24 by location. The builder then takes
+   buffers of their own, in groups of 16 by location. The builder then takes
    a free group's buffer as a leaf, as it takes a gate, so that both kinds of
    register arrive one cell delay after their leaf.
 5. The builder is given only the two port nets, so that it adds nothing
-   behind a gate or a free group's buffer. It clusters leaves of at most 8
-   sinks within 20 um and keeps buffers off the macros. Gated and free
+   behind a gate or a free group's buffer. It clusters leaves of at most 4
+   sinks within 20 um and keeps buffers off the macros. Every leaf buffer
+   that drives a clock gate then becomes a ``BUFx12``, because a gate's
+   clock pin loads it with 5.5 fF, twelve registers' worth. Gated and free
    registers share the tree down to the leaves. When the builder gave the
    free registers a tree of their own, a path between a gated and a free
    register shared no clock cell below the port, and the derates took about
    32 ps of hold at FF from it (2,602 hold buffers in run 39 against 1,070
    in run 40).
-6. The trunk nets, those that drive only buffers, get a rule of double width
-   and spacing and keep it through global and detailed routing. The nets
+6. The trunk nets, those that drive only buffers, get a rule of double
+   spacing at the layers' own width and keep it through global and detailed
+   routing. Wider spacing keeps signal coupling off the nets that carry a
+   large part of the tree's load. The kit forbids a width of twice the least
+   on M4 to M7 (M4.W.3 and the like), so the trunk is not widened. The nets
    from the clock ports to the root buffers keep default rules, because the
    port pins stand at the least pitch and a wire at double spacing has no
-   room beside them. Wider wires
-   lower the trunk's resistance, where one net carries a large part of the
-   tree's load, and wider spacing keeps signal coupling off it. The rule and
+   room beside them. The rule and
    every clock net use M4 to M7, because M2 and M3 carry the cells' pin
    access and are the most crowded layers, and M8 and M9 carry the supply
    mesh.
@@ -592,8 +598,7 @@ depth. The steps are these:
 
 The cells that drive clock nets are kept out of every repair after the tree,
 because a swap to LVT moved whole branches by up to 100 ps. The clock gates
-alone are open to the repairs at global route and in the ECO stage, which
-must buffer their enable nets.
+alone are open to the repairs, which must buffer their enable nets.
 
 The ECO stage gives a register its own ``BUFx12`` in front of its clock pin
 where sizing leaves a path into it below the setup margin. The buffer, about
@@ -602,44 +607,37 @@ in and out rises and the hold slack of its data pin stays at 10 ps or more at
 SS and FF. A register on a path from an input port or to an output port is
 never moved, because the sign-off measures the port skew on those registers.
 
-The figures of the tree as built in run 70, the first run of this tree on
-the RTL of release 1.1, are these. Run 71 took run 70's database through the
-sign-off as a trial, which failed, and its clock figures stand beside
-release 1.0's (run 57).
+The figures of the tree as built in run 78, the build of release 1.1, stand
+beside release 1.0's (run 57) and run 70's, the first run of a tree
+balanced by its structure.
 
-================================================  ========================  ====
-figure                                            value                     run
-================================================  ========================  ====
-``clk`` padding buffers                           403                       70
-free registers' leaf buffers, ``clk`` and         113 and 2                 70
-``hclk``
-clock gates fed from earlier nets                 1                         70
-``clk`` latency at SS after the tree              379.5 to 453.2 ps,        70
-                                                  mean 416.5 ps
-hold buffers of the tree stage, func and shift    548 and 65                70
-trunk nets with their rule after global route     19 of 19                  70
-trunk nets with their rule, port nets at default  17 of 17                  73
-``clk`` latency at SS, routed, before the ECO     325.7 to 418.0 ps         70
-``hclk`` latency at SS, routed, before the ECO    412.6 to 431.5 ps         70
-port skew at SS, sign-off (limit 0.056 ns)        0.051 ns                  57
-port skew at SS, sign-off, trial                  0.031 ns                  71
-clock slew at TT, sign-off (limit 60 ps)          52.4 ps                   57
-clock slew at TT, sign-off, trial                 106.8 ps, 321 pins over   71
-================================================  ========================  ====
+================================================  ==============  ==============  ==============
+figure                                            1.0 (run 57)    run 70          1.1 (run 78)
+================================================  ==============  ==============  ==============
+clock gates after the split                       269             347             547
+``clk`` padding buffers                           1,103           403             559
+free registers' leaf buffers, ``clk``             none            113             169
+``clk`` latency at SS after the tree, mean        519.3 ps        416.5 ps        381.7 ps
+``clk`` latency at SS, routed, after the ECO      480.7 to        325.7 to        337.2 to
+                                                  574.5 ps        418.0 ps        395.0 ps
+hold buffers of the tree stage, func and shift    1,070 and 89    548 and 65      575 and 55
+trunk nets with their rule after routing          none            19 of 19        27 of 27
+port skew at SS, sign-off (limit 0.056 ns)        0.051 ns        n/a             0.032 ns
+clock slew at TT, sign-off (limit 60 ps)          52.4 ps         n/a             58.9 ps
+================================================  ==============  ==============  ==============
 
-Two parts of this tree fail the sign-off in run 71. The trunk's double
-width is not legal on M4 (M4.W.3) and gives non-rectangular joints on M5,
-and a gate that drives 32 registers itself leaves clock slew of up to
-106.8 ps at TT against the limit of 60 ps. Both must change before the tree
-can be released.
+Run 70's routed latency is before its ECO, and its port skew and clock
+slew come from run 71's trial sign-off of its database (0.031 ns and
+106.8 ps with 321 pins over the limit). Run 70's tree failed the clock slew
+limit because its k-means split let a gate drive up to 57 registers, and the
+builder's ``BUFx8`` leaves drove up to eight gates. The even split, the
+bound on the loads' spread and the ``BUFx12`` leaves above the gates brought
+the worst clock pin at SS on the tree stage's estimated wires from 107.6 ps
+to 59.1 ps (``runs/r14_release_1_1.rst``).
 
-The spread after the tree is above the 60 ps aimed at. Its causes are the
-builder's own skew at the leaves, about 50 ps, and the spread of the gates'
-loads. The routed ``clk`` arrives about 56 ps ahead of ``hclk``. The trunk's
-rule lowers the resistance of the core clock's long trunk nets, which the
-tree stage estimates at M5's, while the small ``hclk`` tree gains little from
-it. The shift mode times the two clocks against each other, so the padding
-of ``hclk`` must follow the routed ``clk``.
+The routed ``clk`` arrives about 28 ps ahead of ``hclk`` at SS in run 78.
+The shift mode times the two clocks against each other, so the padding of
+``hclk`` must follow the routed ``clk``.
 
 Power grid
 ==========

@@ -84,6 +84,11 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 71     trial      final   -0.006      -0.01       +0.011  0         141    n/a         r13_power_recovery
 72     dfdb684    eco     stopped     n/a         n/a     0         45     n/a         r13_power_recovery
 73     d71ee68    eco     +0.002      0.0         +0.019  0         n/a    n/a         r13_power_recovery
+74     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r14_release_1_1
+75     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r14_release_1_1
+76     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r14_release_1_1
+77     trial      route   -0.029      -0.20       +0.024  0         n/a    n/a         r14_release_1_1
+78     1f31c10    final   +0.022      0.0         +0.027  0         0      n/a         r14_release_1_1
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

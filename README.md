@@ -10,18 +10,14 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed layout of run 57, the database of release 1.0,
-and `runs/r46_congestion.png` the global route's congestion of run 46, whose
-stages up to the detailed route runs 48 to 57 reproduced exactly.
+The picture is the routed layout of run 78, the database of release 1.1.
+`runs/r46_congestion.png` is the global route's congestion of run 46, from
+the flow of release 1.0.
 
-Release 1.0 is **signed off**. Run 57 (`runs/r12_sizing_and_capture_clocks.rst`)
-is `make signoff RECORD=--record NUM_CORES=12` of commit dfad745, and
-`signoff run --release` on its build ended SIGNOFF PASS with 29 checks
-passed and none open. Run 58 (`runs/r13_power_recovery.rst`) rebuilt the
-release commit a4fad5e from a clean clone with `make signoff NUM_CORES=12`,
-without a stop, in 108.5 minutes, and ended SIGNOFF PASS (28 passed, the
-rest not applicable) with run 57's figures: setup at SS +0.021226 ns, hold
-at FF +0.009974 ns, 156.52 mW.
+Release 1.1 is the block's power recovery. Its sign-off is the run
+`signoff run --release --record` on run 78's database, after the stream fix
+of commit 66cb57d, with the figures below. Release 1.0 (commit a4fad5e)
+stays buildable from its own commit.
 
 ## Releases
 
@@ -31,7 +27,7 @@ commit.
 | release | commit | state |
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
-| 1.1 | not made | work on main since 1.0, below; runs 70 to 73 of its flow, none signed off |
+| 1.1 | the commit that records run 78's figures in `runs/signoff.csv`, on top of 66cb57d | see below |
 
 Release 1.0 contains the frozen RTL, the bench, the flow that builds the
 layout and the hand-off views from a clean checkout, the library set-up
@@ -41,63 +37,40 @@ LEF abstract, flat netlist, SPEF at SS and FF, timing models at SS and FF
 with late and early views, and the SDC of each mode. No layout, netlist,
 SPEF or Liberty is committed, so the views must be built from the release
 commit. The register files have no layout in the kit, and their power and
-timing are estimates on typical-only models. Release 1.0 stays buildable
-from a4fad5e, with `make signoff NUM_CORES=12`.
+timing are estimates on typical-only models. Release 1.0 is rebuilt from
+a4fad5e with `make signoff NUM_CORES=12`.
 
-Main has moved on towards release 1.1, a power recovery
-(`runs/r13_power_recovery.rst`):
+Release 1.1 changes these since 1.0 (`runs/r13_power_recovery.rst`,
+`runs/r14_release_1_1.rst`):
 
 - The register files' read and write clocks are gated by their accesses
-  (commit a8cc266, rows M1 to M6 of the design review record). The bench's
-  workload reads a bank in 0.327 of the cycles and writes it in 0.139.
-- The clock tree is balanced by its structure: every register clock gate is
-  a strong cell that drives its loads itself, the free registers sit behind
-  leaf buffers of their own, and padding goes to the 97th percentile. Run
-  70's tree stage has 403 padding buffers against 1,103, a mean latency of
-  416.5 ps against 519.3 ps, and 548 and 65 hold buffers against 1,070
-  and 89.
-- The trunk keeps its double width and spacing through routing, slew and
-  capacitance are repaired 10% below their limits, the ECO's later-clock
-  step moves no port register, and placement is timing and routability
-  driven.
-- The flow's thread count is 12 by default (`NUM_CORES` in
-  `flow/config.mk`), the count of the recorded runs, so `make signoff` from
-  a clean checkout needs no options. Main no longer rebuilds release 1.0's
-  layout, because its RTL and flow have changed.
+  (commit a8cc266, rows M1 to M6 of the design review record). In the
+  sign-off's workload a bank's clocks run in about 0.33 of the cycles for
+  reads and 0.14 for writes.
+- The clock tree is balanced by its structure. Every register clock gate is
+  an ``ICGx8DC`` that drives at most 16 loads within 30 um itself, the free
+  registers sit behind ``BUFx12`` leaf buffers in groups of 16, and the
+  leaves above the gates are ``BUFx12``.
+- The trunk nets keep a rule of double spacing through routing. The rule
+  keeps the layers' own width, because ASAP7 forbids twice the least width
+  on M4 to M7.
+- Slew and capacitance are repaired 10% below their limits at placement, at
+  global route and in the ECO, where pins within the margin on the extracted
+  wires get buffers of their own. The ECO's later-clock step moves no port
+  register.
+- The flow's thread count is 12 (`NUM_CORES` in `flow/config.mk`), the count
+  of the recorded runs, so `make signoff` from a clean checkout needs no
+  options.
 
-Run 70, the first `make signoff` of this flow from a clean checkout,
-stopped in its second ECO round when the detailed router cut the clock
-port's net, which kept the trunk's rule (DRT-0206). The ECO rounds now route
-a cut net again whole (commit dfdb684), and the port nets keep default
-rules (commit d71ee68), because the port pins stand at the least pitch and
-the retry left three M5 spacing violations beside them (run 71).
-
-Run 71 took run 70's database through the rest of the flow and the whole
-sign-off as a trial (`runs/r13_power_recovery.rst`). It ended SIGNOFF FAIL
-with 21 checks passed, but it measured the power that 1.1 aims at: 87.46 mW
-against 156.52 mW, with the register files' clocks at a duty of about 0.33
-read and 0.14 write on the banks. It also showed three faults of the 1.1
-flow that no earlier stage had shown:
-
-- The trunk's double width is not legal on ASAP7's M4 (M4.W.3) and makes
-  non-rectangular joints on M5, so every one of the sign-off's 141 routing
-  markers touches a ruled trunk net.
-- Clock gates that drive up to 32 registers without buffers exceed the
-  60 ps clock slew limit at TT on 321 of 9,333 clock pins.
-- The ECO's slew repair does not see routed wires, and two far clock gate
-  clones keep 337 ps of slew on their scan enable pins against 320 ps.
-
-Setup at SS missed by 5.8 ps and hold in shift at FF by 5.6 ps.
-
-Run 73, `make signoff` from a clean clone of commit d71ee68, met both of the
-ECO's remaining faults: the router cut a ruled trunk net below the root,
-which the retry mended, and the third round crashed in OpenSTA while it
-read the SPEF for its closing report, after it had written its database, as
-run 71's had. It was continued by hand from that database, so it is not a
-run without a stop, and release 1.1 is not made. Its sign-off met setup and
-hold at every corner and mode and passed LVS, and failed on 89 routing
-markers of the trunk's rule and on one pin 0.3 fF over its capacitance
-limit at FF; the rest had not reported at this commit.
+Run 78 is a plain `make signoff` from a clean clone of commit 1f31c10,
+without a stop, in 245 minutes. Its sign-off ended SIGNOFF FAIL with 26
+checks passed and three failed. `record` failed because `runs/signoff.csv`
+still held release 1.0's figures. `drc` and `lvs` failed on their shared
+`gds/wires` item, one 3 nm M2 wire that the stream step had left out of the
+GDS. Commit 66cb57d keeps such wires, and the layout was streamed again in
+run 78's build folder, where no other stage was run again, because no other
+input had changed. See "Release 1.1 sign-off" below for what ran on that
+layout.
 
 ## RTL freeze
 
@@ -161,22 +134,31 @@ and it was removed (finding D2 of `doc/design_review.rst`).
 ## Targets of release 1.1
 
 Release 1.1 is to recover power with every target above held. The 1.0
-column is run 58. The main column is run 71, the sign-off of run 70's
-database as a trial, which failed, so none of its figures is signed off.
+column is run 58, the rebuild of the 1.0 commit. The 1.1 column is run 78's
+sign-off (`make signoff` of commit 1f31c10), with its flow's own logs where
+the sign-off gives no figure.
 
-| figure | 1.0 (run 58) | 1.1 target | main (run 71, trial) | state |
+| figure | 1.0 (run 58) | 1.1 target | 1.1 (run 78) | state |
 |---|---|---|---|---|
-| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | 87.5 mW | met in the trial |
-| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | 6.36 mW, 992 cells (43% lower) | met in the trial |
-| register file clock duty in the workload | 1.000 on every pin | by access | banks 0.324 to 0.331 read, 0.138 to 0.139 write; stores 0.555 and 0.553 | met in the trial |
-| `clk` padding buffers | 1,103 | at most 200 | 403 (run 70) | missed, see pending |
-| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 366.8 ps, 92.3 ps | spread missed |
-| hold buffers, tree stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 548 + 65 at the tree stage (run 70) | missed, see pending |
-| least slew margin at SS | 0.1 ps | at least 10% of the limit | two scan enable pins over the limit | missed |
-| clock slew at TT (sign-off limit 60 ps) | 52.4 ps | held | 106.8 ps, 321 pins over | missed |
-| port skew at SS (sign-off) | 51.1 ps | at most 50 ps | 30.9 ps | met in the trial |
-| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | -5.8 ps, -5.6 ps (shift, FF) | missed |
-| routing and DRC of the trunk's rule | no rule kept | rule kept, clean | 141 routing markers, M4.W.3 and M5.AUX.3 | missed |
+| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | 90.2 mW | met |
+| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | 9.09 mW, 1,508 cells (18% lower) | missed, see pending |
+| register file clock duty in the workload | 1.000 on every pin | by access | banks 0.324 to 0.331 read, 0.138 to 0.139 write; stores 0.555 and 0.553 | met |
+| `clk` padding buffers | 1,103 | at most 200 | 559 | missed, see pending |
+| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 362.9 ps, 57.8 ps | met |
+| hold buffers, tree stage, route stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 575 + 55 + 80 + 50 | missed, see pending |
+| least slew margin at SS | 0.1 ps | at least 10% of the limit | 32.4 ps of 320 ps (10.1%) | met |
+| clock slew at TT (sign-off limit 60 ps) | 52.4 ps | held | 58.9 ps | met |
+| port skew at SS (sign-off) | 51.1 ps | at most 50 ps | 32.2 ps | met |
+| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | +21.7 ps, +10.1 ps | met |
+| trunk rule through routing | no rule kept | double width and spacing, kept, clean | double spacing at default width, 27 of 27 nets, no routing marker | width not legal on ASAP7 |
+| decision latency and throughput, routed netlist | 704 cycles, spread 0, 1000.6 decisions/us | held | 704 cycles, spread 0, 1000.6 decisions/us, least slack 95 cycles | met |
+
+## Release 1.1 sign-off
+
+Run 78's own sign-off failed only on the stream's missing 3 nm wire and on
+the record of 1.0's figures. On its layout streamed again, `signoff run
+--record` wrote run 78's figures to `runs/signoff.csv`, and the checks of
+that run and of the release bars are listed in `runs/r14_release_1_1.rst`.
 
 ## Status
 
@@ -185,7 +167,7 @@ reference model, the RTL of every unit (frozen), the self-checking bench with
 twelve runs, the four-state check after reset, the function part of the
 sign-off with coverage and mutants in CI, the SLVT-free library set-up, the
 constraints of both modes, the flow from synthesis to GDS and the hand-off
-views, the scan shift simulation through all 16 chains, and a whole sign-off of the routed layout with every check passed (run 57).
+views, the scan shift simulation through all 16 chains, and a whole sign-off of the routed layout with every check passed (run 57 for 1.0).
 
 ## Closure from the first full pass to release 1.0
 
@@ -236,22 +218,19 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- release 1.1: a `make signoff` of the 1.1 flow from a clean checkout, with
-  no stop, that passes. Run 71's sign-off failed on the trunk's double
-  width, which the kit's rules forbid on M4, on clock slew behind the
-  gates that drive their registers directly, on scan enable slew that the
-  ECO's repair does not see, and on setup and hold by under 6 ps. Each
-  needs a change to the flow, and a plain `make signoff` of 1.1 then also
-  needs the release run's figures in `runs/signoff.csv`;
-- the last ECO round crashes in OpenSTA after writing its database, while it
-  reads the SPEF for its closing report (runs 71 and 73), so that report
-  must move to a session of its own;
+- a `make signoff` of the 1.1 commit from a clean checkout. Run 78 was one
+  of commit 1f31c10, whose flow differs from 1.1's only in the stream
+  step's stub filter, and only its stream and sign-off were run again after
+  that fix;
+- the power of the cells that drive clock nets (`clock-power` in
+  `signoff/pending`): run 71's tree drew 6.36 mW but broke the clock slew
+  limit, and the tree that meets it has 547 clock gates and draws 9.09 mW;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
-- the trunk's rule costs the detailed route 3.6 times the time of 1.0's and
-  left 45 violations for the ECO rounds in run 70, and the routed `clk`
-  arrives about 57 ps ahead of `hclk` (run 71), whose small tree gains
-  little from the rule;
+- clock slew at TT passes with 1.1 ps to spare (58.9 ps), and the tree
+  stage has no check of its own for it;
+- the ECO's margin step reads the extracted wires only of nets that
+  `repair_design` did not change in the same round, so it should run first;
 - clock nets are not routed ahead of signal nets, which neither router here
   can order;
 - the block's 2% share of the IR drop, which no check holds (`ir-share` in
@@ -268,10 +247,9 @@ Open:
   but it is a separate matter: the check's proof of those registers did
   not close, and the random cycles found no difference.
 
-`make handoff-edge-case` ran on run 58's views, which are release 1.0's, and
-failed on the moved pin as it must. The worst setup and hold paths of each
-mode and corner of run 58 are in `runs/r58_paths.txt`, written by
-`scripts/path_excerpts.py` from the sign-off's timing reports.
+The worst setup and hold paths of each mode and corner of run 78 are in
+`runs/r78_paths.txt`, written by `scripts/path_excerpts.py` from the
+sign-off's timing reports.
 
 ## Using the repository
 
