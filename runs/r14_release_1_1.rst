@@ -212,7 +212,22 @@ Three checks failed:
 
 Run 78's layout was then streamed again with the filter of 66cb57d in its
 own build folder; make ran no other stage, because no other input had
-changed.
+changed. The sign-off runs on that layout:
+
+======================================================  ========================================
+run                                                     result
+======================================================  ========================================
+``signoff run --record``, at 66cb57d                    SIGNOFF PASS, 28 passed, ``gds/wires``
+                                                        passed in ``drc`` and ``lvs``
+``signoff run --release``, at 69d3a99                   SIGNOFF PASS, 29 passed
+``make signoff``, at 69d3a99, no options                SIGNOFF PASS, 29 passed, with the
+                                                        four-state check and the project's
+                                                        checks on the routed design
+======================================================  ========================================
+
+Commit 69d3a99 records the figures of the first, and it is release 1.1.
+The plain ``make signoff`` found every flow stage up to date. The second and
+third ran side by side at 6 and 8 sign-off cores.
 
 On run 78's hand-off views, ``make handoff-interface`` found 0 of 806
 figures at SS and 0 of 806 at FF that differ between the timing model and

@@ -27,7 +27,7 @@ commit.
 | release | commit | state |
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
-| 1.1 | the commit that records run 78's figures in `runs/signoff.csv`, on top of 66cb57d | see below |
+| 1.1 | 69d3a99 | signed off on run 78's build, see "Release 1.1 sign-off" |
 
 Release 1.0 contains the frozen RTL, the bench, the flow that builds the
 layout and the hand-off views from a clean checkout, the library set-up
@@ -155,10 +155,21 @@ the sign-off gives no figure.
 
 ## Release 1.1 sign-off
 
-Run 78's own sign-off failed only on the stream's missing 3 nm wire and on
-the record of 1.0's figures. On its layout streamed again, `signoff run
---record` wrote run 78's figures to `runs/signoff.csv`, and the checks of
-that run and of the release bars are listed in `runs/r14_release_1_1.rst`.
+Release 1.1 is commit 69d3a99. Its sign-off runs, all on run 78's build
+folder with the layout streamed again by the filter of commit 66cb57d:
+
+| run | result |
+|---|---|
+| `signoff run --record` | SIGNOFF PASS, 28 checks passed, figures written to `runs/signoff.csv` |
+| `signoff run --release`, at 69d3a99 | SIGNOFF PASS, 29 checks passed, none open |
+| `make signoff`, at 69d3a99, without options | SIGNOFF PASS, 29 checks passed, and every project check passed |
+
+The plain `make signoff` ran the four-state check, the project's own checks
+on the routed design and the whole sign-off; every flow stage was found up
+to date. A `make signoff` of 69d3a99 from a clean checkout has not been run.
+Run 78 was one of commit 1f31c10, whose flow differs only in the stream
+filter, and it reproduced run 77's stages to the last figure, so a clean run
+is expected to give the same layout; until it has run, that is open.
 
 ## Status
 
