@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all model vectors bench xcheck function early ci clean scan-sim netlist-bench final-checks signoff \
+.PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff \
 	power-classes
 
 all: flow-timing
@@ -30,7 +30,13 @@ function:
 early: $(STITCH_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model bench xcheck function flow-ci scan-sim early
+# The checks of the RTL run beside the flow's front stages, and the scan
+# shift beside the early sign-off, four jobs at a time. Run one after the
+# other they took 23 minutes.
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-checks
+
+ci-checks: model bench xcheck function flow-ci scan-sim early
 
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)
