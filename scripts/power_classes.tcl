@@ -13,7 +13,9 @@ foreach file [list $power_dir/instances.tsv $activity_file] {
 
 # class of each instance
 # A cell that drives a clock net counts as a clock cell, clock gates
-# included, before it counts as a register or a hold buffer.
+# included, before it counts as a register or a hold buffer. The resizer
+# names a hold buffer hold and a number inside the module of the pin that
+# it repairs, so the name is matched after the last slash.
 set classes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
         set class "cells that drive clock nets"
     } elseif {[regexp {^(DFF|SDF|DLL|DHL)} [$master getName]]} {
         set class "registers"
-    } elseif {[regexp {^hold[0-9]+$} $name]} {
+    } elseif {[regexp {(^|/)hold[0-9]+$} $name]} {
         set class "hold buffers"
     } else {
         set class "other cells"
