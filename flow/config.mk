@@ -75,8 +75,8 @@ CLOCK_PAD_BUFFER ?= BUFx4_ASAP7_75t_R
 CLOCK_GATE_CELL ?= ICGx8DC_ASAP7_75t_R
 CLOCK_INNER_GATE_CELL ?= ICGx5_ASAP7_75t_R
 # A register gate whose loads allow it is built in the smaller cell, with a
-# tenth of the clock slew limit kept for the routed wires. A fifth kept 99
-# gates large and left registers 70 ps later than the rest (run 80).
+# tenth of the clock slew limit kept for the routed wires. With a fifth kept,
+# 99 gates stayed large and the registers spread over 95 ps (run 80).
 CLOCK_GATE_SMALL_CELL ?= ICGx5_ASAP7_75t_R
 CLOCK_GATE_SMALL_SLEW_PS ?= 54
 CLOCK_FEED_BUFFER ?= BUFx4_ASAP7_75t_R

@@ -89,6 +89,9 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 76     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r14_release_1_1
 77     trial      route   -0.029      -0.20       +0.024  0         n/a    n/a         r14_release_1_1
 78     1f31c10    final   +0.022      0.0         +0.027  0         0      n/a         r14_release_1_1
+79     69d3a99    final   +0.022      0.0         +0.027  0         0      n/a         r15_clock_power
+80     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r15_clock_power
+81     4740f9c    final   +0.001      0.0         +0.013  0         0      n/a         r15_clock_power
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

@@ -14,10 +14,11 @@ The picture is the routed layout of run 78, the database of release 1.1.
 `runs/r46_congestion.png` is the global route's congestion of run 46, from
 the flow of release 1.0.
 
-Release 1.1 is the block's power recovery. Its sign-off is the run
-`signoff run --release --record` on run 78's database, after the stream fix
-of commit 66cb57d, with the figures below. Release 1.0 (commit a4fad5e)
-stays buildable from its own commit.
+Release 1.1 is the block's power recovery. It was signed off on run 78's
+database, after the stream fix of commit 66cb57d, with the figures below,
+and run 79 rebuilt it from a clean checkout of its commit with `make
+signoff` and SIGNOFF PASS. Release 1.0 (commit a4fad5e) stays buildable
+from its own commit.
 
 ## Releases
 
@@ -27,7 +28,7 @@ commit.
 | release | commit | state |
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
-| 1.1 | 69d3a99 | signed off on run 78's build, see "Release 1.1 sign-off" |
+| 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79, see "Release 1.1 sign-off" |
 
 Release 1.0 contains the frozen RTL, the bench, the flow that builds the
 layout and the hand-off views from a clean checkout, the library set-up
@@ -166,10 +167,18 @@ folder with the layout streamed again by the filter of commit 66cb57d:
 
 The plain `make signoff` ran the four-state check, the project's own checks
 on the routed design and the whole sign-off; every flow stage was found up
-to date. A `make signoff` of 69d3a99 from a clean checkout has not been run.
-Run 78 was one of commit 1f31c10, whose flow differs only in the stream
-filter, and it reproduced run 77's stages to the last figure, so a clean run
-is expected to give the same layout; until it has run, that is open.
+to date.
+
+Run 79 is `make signoff` of 69d3a99 from a fresh clone with an empty build
+folder, without options and without a stop, in 301 minutes. It ended
+SIGNOFF PASS with 29 checks passed, and make ended with status 0, so the
+four-state check, the floorplan check, the SLVT count and the scan shift of
+all 16 chains passed in the same run. Its final DEF and netlist are byte
+for byte run 78's, and its GDS differs only in the dates of its header
+records (`runs/r15_clock_power.rst`).
+
+`signoff run --release` on run 79's build was still running when this
+README was written, so its result is not recorded here.
 
 ## Status
 
@@ -229,17 +238,19 @@ picture is drawn from the router's own GCell data (`runs/congestion_map.rst`).
 
 Open:
 
-- a `make signoff` of the 1.1 commit from a clean checkout. Run 78 was one
-  of commit 1f31c10, whose flow differs from 1.1's only in the stream
-  step's stub filter, and only its stream and sign-off were run again after
-  that fix;
 - the power of the cells that drive clock nets (`clock-power` in
-  `signoff/pending`): run 71's tree drew 6.36 mW but broke the clock slew
-  limit, and the tree that meets it has 547 clock gates and draws 9.09 mW;
+  `signoff/pending`), missed in three attempts. Run 71's tree drew 6.36 mW
+  but broke the clock slew limit, and release 1.1's draws 9.09 mW. Run 81's
+  tree, with `BUFx4` padding and `ICGx5` gates wherever their loads allow,
+  draws 5.91 mW, 47% below 1.0, but its ECO closed setup at only +0.9 ps
+  against the 20 ps margin and spread the routed registers over 106 ps.
+  That tree is the flow of main from commit 4740f9c on and is not
+  released; its whole sign-off had not ended when this README was written;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
-- clock slew at TT passes with 1.1 ps to spare (58.9 ps), and the tree
-  stage has no check of its own for it;
+- clock slew at TT passes with 1.1 ps to spare (58.9 ps). Since commit
+  4740f9c the tree stage reports its worst clock pin slew and the clock
+  cells' power, but judges neither;
 - the ECO's margin step reads the extracted wires only of nets that
   `repair_design` did not change in the same round, so it should run first;
 - clock nets are not routed ahead of signal nets, which neither router here
