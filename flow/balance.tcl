@@ -60,8 +60,7 @@ proc balance_name {} {
 
 # A chain of delay buffers in front of an input pin. Each buffer goes in
 # next to the pin, so the first one stays on the parent net.
-proc pad_input {input count cells} {
-    set master [lindex $cells 1]
+proc pad_input {input count master} {
     for {set i 0} {$i < $count} {incr i} {
         set buffer [buffer_before $input $master [balance_name]]
         if {$i == 0} {
@@ -73,8 +72,7 @@ proc pad_input {input count cells} {
 
 # Registers that share a net with tree buffers get a buffer of their own,
 # at their centre, and a chain in front of it.
-proc pad_registers {net registers count cells} {
-    set master [lindex $cells 0]
+proc pad_registers {net registers count master} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set name [balance_name]
@@ -96,7 +94,7 @@ proc pad_registers {net registers count cells} {
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
     if {$count > 1} {
-        set input [pad_input $input [expr {$count - 1}] $cells]
+        set input [pad_input $input [expr {$count - 1}] $master]
     }
     return [list $input $output]
 }
@@ -104,14 +102,14 @@ proc pad_registers {net registers count cells} {
 # Delay buffers in front of each branch whose leaves are all early, as high in
 # the tree as the branch allows, so that each branch is padded once for all
 # of its leaves.
-proc pad_branches {nets net shift target step rounding cells} {
+proc pad_branches {nets net shift target step rounding master} {
     global leaf_latest padded
     lassign [dict get $nets $net] registers children
     if {[llength $registers] && [llength $children]} {
         set latest [mean_arrival $registers]
         set count [expr {int(floor(($target - $latest - $shift) / $step + $rounding))}]
         if {$count >= 1} {
-            lassign [pad_registers $net $registers $count $cells] head output
+            lassign [pad_registers $net $registers $count $master] head output
             lappend padded [list "" $head $count]
         }
     }
@@ -124,11 +122,11 @@ proc pad_branches {nets net shift target step rounding cells} {
         set count [expr {int(floor(($target - $latest - $shift) / $step + $rounding))}]
         set below $shift
         if {$count >= 1} {
-            set head [pad_input $input $count $cells]
+            set head [pad_input $input $count $master]
             lappend padded [list $input $head $count]
             set below [expr {$shift + $count * $step}]
         }
-        pad_branches $nets $output $below $target $step $rounding $cells
+        pad_branches $nets $output $below $target $step $rounding $master
     }
 }
 
@@ -283,15 +281,15 @@ proc feed_late_gates {clock buffer_cell step percentile} {
 # registers only coarsely: after it, the registers of one gate arrived up to
 # 90 ps after the mean at SS and those of another 60 ps before it. Each
 # branch is therefore padded with delay buffers up to the latest leaf of the
-# reference clock. A driver of registers is as strong as the tree's own
-# buffers, while a chain drives one input pin and is built of a smaller cell.
-# The first pass takes a long delay and pads too little, and the next passes
-# pad the rest with the delay measured across the chains so far, to the
-# nearest buffer. Each pass is legalized before it is measured, and the delay
-# is returned for the next clock.
-proc balance_tree {clock reference cell_names step percentile rounding} {
+# reference clock. The buffers are as strong as the tree's own, so that a
+# chain does not slow the cell that it drives. The first pass takes a long
+# delay and pads too little, and the next passes pad the rest with the delay
+# measured across the chains so far, to the nearest buffer. Each pass is
+# legalized before it is measured, and the delay is returned for the next
+# clock.
+proc balance_tree {clock reference buffer_cell step percentile rounding} {
     global leaf_latest padded
-    set cells [lmap name $cell_names {[ord::get_db] findMaster $name}]
+    set master [[ord::get_db] findMaster $buffer_cell]
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock] getNet]
     set inserted 0
@@ -326,7 +324,7 @@ proc balance_tree {clock reference cell_names step percentile rounding} {
         }
 
         set padded {}
-        pad_branches $nets $root 0.0 $target $step [expr {$pass == 0 ? 0.0 : $rounding}] $cells
+        pad_branches $nets $root 0.0 $target $step [expr {$pass == 0 ? 0.0 : $rounding}] $master
         if {![llength $padded]} {
             break
         }
@@ -448,60 +446,4 @@ proc split_clock_gates {limit span} {
         incr gates
     }
     puts "tree: $gates clock gates over $limit loads or $span um split into $clones more"
-}
-
-# Clock pin slew on the estimated wires, the greatest of the corners loaded,
-# against the sign-off's clock slew limit, and the power of the cells that
-# drive clock nets at the slow corner, by the clocks' own activity. The
-# figures are estimates for comparing trees and judge nothing.
-proc report_clock_cells {label slew_limit} {
-    set near_limit [expr {0.9 * $slew_limit}]
-    set pins 0
-    set near 0
-    set worst 0.0
-    set worst_pin ""
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set slew [get_property [sta_pin $iterm] slew_max]
-            incr pins
-            if {$slew >= $near_limit} {
-                incr near
-            }
-            if {$slew > $worst} {
-                set worst $slew
-                set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
-        }
-    }
-    puts [format "tree: %s, %d clock pins, worst slew %.1f ps at %s, %d within 10%% of %.0f ps" $label $pins \
-        $worst $worst_pin $near $slew_limit]
-
-    set scene [sta::find_scene slow]
-    set cells {}
-    set total 0.0
-    foreach inst [get_cells -hierarchical *] {
-        set output [[sta::sta_to_db_inst $inst] getFirstOutput]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        set power [lindex [sta::instance_power $inst $scene] 3]
-        set cell [get_property [get_lib_cells -of_objects $inst] name]
-        dict incr counts $cell
-        if {![dict exists $cells $cell]} {
-            dict set cells $cell 0.0
-        }
-        dict set cells $cell [expr {[dict get $cells $cell] + $power}]
-        set total [expr {$total + $power}]
-    }
-    dict for {cell power} $cells {
-        puts [format "tree: %s, %-24s %5d cells %7.3f mW" $label $cell [dict get $counts $cell] [expr {$power * 1e3}]]
-    }
-    puts [format "tree: %s, cells that drive clock nets, %d cells, %.3f mW at SS" $label \
-        [tcl::mathfunc::round [::tcl::mathop::+ {*}[dict values $counts]]] [expr {$total * 1e3}]]
 }

@@ -66,19 +66,10 @@ CLOCK_CLUSTER_DIAMETER ?= 20
 CLOCK_GATE_LOADS ?= 16
 CLOCK_GATE_SPAN ?= 30
 CLOCK_GATE_LEAF_BUFFER ?= BUFx12_ASAP7_75t_R
-# Free registers and padded registers are driven by the tree's own buffer.
-# A padding chain drives one input pin, for which BUFx4 is strong enough at
-# a third of the internal energy of BUFx12.
-CLOCK_FREE_BUFFER ?= BUFx12_ASAP7_75t_R
-CLOCK_PAD_BUFFER ?= BUFx4_ASAP7_75t_R
+CLOCK_PAD_BUFFER ?= BUFx12_ASAP7_75t_R
 # every clock gate, so that it drives its loads without a tree below it
 CLOCK_GATE_CELL ?= ICGx8DC_ASAP7_75t_R
 CLOCK_INNER_GATE_CELL ?= ICGx5_ASAP7_75t_R
-# A register gate whose loads allow it is built in the smaller cell, with a
-# tenth of the clock slew limit kept for the routed wires. With a fifth kept,
-# 99 gates stayed large and the registers spread over 95 ps (run 80).
-CLOCK_GATE_SMALL_CELL ?= ICGx5_ASAP7_75t_R
-CLOCK_GATE_SMALL_SLEW_PS ?= 54
 CLOCK_FEED_BUFFER ?= BUFx4_ASAP7_75t_R
 # free registers behind each leaf buffer of their own
 CLOCK_FREE_GROUP ?= 16
@@ -87,9 +78,6 @@ CLOCK_FREE_GROUP ?= 16
 CLOCK_BALANCE_PERCENTILE ?= 97
 CLOCK_PAD_ROUNDING ?= 0.5
 MACRO_CLOCK_BUFFER ?= BUFx6f_ASAP7_75t_R
-# the sign-off's clock slew limit at TT, against which the tree stage
-# reports its estimate at SS
-CLOCK_SLEW_LIMIT_PS ?= 60
 EARLY_MACRO_CLOCK_PS ?= 60
 CTS_SETUP_MARGIN_PS ?= 5
 HOLD_MARGIN_PS ?= 10

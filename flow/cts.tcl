@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock gates swapped to $::env(CLOCK_GATE_CELL) or $::env(CLOCK_INNER_GATE_CELL)"
 foreach port {clk hclk} {
-    group_free_registers $port $::env(CLOCK_FREE_GROUP) $::env(CLOCK_FREE_BUFFER)
+    group_free_registers $port $::env(CLOCK_FREE_GROUP) $::env(CLOCK_PAD_BUFFER)
 }
 detailed_placement -max_displacement {1000 300}
 
@@ -121,45 +121,6 @@ foreach net [$block getNets] {
     }
 }
 puts "cts: $strengthened leaf buffers of clock gates made $::env(CLOCK_GATE_LEAF_BUFFER)"
-
-# smaller clock gates where their loads allow
-# The large gate takes 5.9 fF at its clock pin, and its own energy and that
-# load were a third of the clock cells' power in run 78. Each register gate
-# is tried in the smaller cell, and keeps it where the slowest clock pin
-# behind it stays within CLOCK_GATE_SMALL_SLEW_PS at SS on the estimated
-# wires. A gate put back in the large cell loads its leaf net again, so the
-# pins are read again until no gate changes.
-set small_master [$db findMaster $::env(CLOCK_GATE_SMALL_CELL)]
-set trial {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $gate_master} {
-        $inst swapMaster $small_master
-        lappend trial $inst
-    }
-}
-estimate_parasitics -placement
-set kept $trial
-for {set pass 0} {$pass < 4} {incr pass} {
-    set restored {}
-    foreach inst $kept {
-        set worst 0.0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-            }
-        }
-        if {$worst > $::env(CLOCK_GATE_SMALL_SLEW_PS)} {
-            $inst swapMaster $gate_master
-            lappend restored $inst
-        }
-    }
-    if {![llength $restored]} {
-        break
-    }
-    set kept [lmap inst $kept {expr {$inst in $restored ? [continue] : $inst}}]
-    estimate_parasitics -placement
-}
-puts "cts: [llength $kept] of [llength $trial] clock gates made $::env(CLOCK_GATE_SMALL_CELL)"
 
 # tree cells as built
 set built {}
@@ -230,8 +191,8 @@ puts "cts: [llength $trunk_nets] trunk nets at double spacing, the port nets at 
 set step 40e-12
 feed_late_gates clk $::env(CLOCK_FEED_BUFFER) $step $::env(CLOCK_BALANCE_PERCENTILE)
 foreach clock {clk hclk} {
-    set step [balance_tree $clock clk [list $::env(CLOCK_FREE_BUFFER) $::env(CLOCK_PAD_BUFFER)] $step \
-        $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_PAD_ROUNDING)]
+    set step [balance_tree $clock clk $::env(CLOCK_PAD_BUFFER) $step $::env(CLOCK_BALANCE_PERCENTILE) \
+        $::env(CLOCK_PAD_ROUNDING)]
 }
 
 # early macro clock
@@ -397,7 +358,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_tree_figures "after the tree"
-report_clock_cells "after the tree" $::env(CLOCK_SLEW_LIMIT_PS)
 
 sta::redirect_file_begin $::env(REPORT_FILE)
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1

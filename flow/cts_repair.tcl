@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/tree.tcl
-source $::env(FLOW_DIR)/balance.tcl
 set SIGNOFF_MODE func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -35,6 +34,5 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_tree_figures "legal"
-report_clock_cells "legal" $::env(CLOCK_SLEW_LIMIT_PS)
 
 write_db $::env(OUTPUT_DB)

@@ -36,8 +36,8 @@ same run. The run took 301 minutes from the clone to the verdict::
 
 Its figures are run 78's, those of ``runs/signoff.csv``: 90.197 mW, setup
 +0.021732 ns, hold +0.010071 ns, 854 excepted endpoints. ``signoff run
---release`` was started on run 79's build after the verdict and had not
-ended when this record was written.
+--release`` on run 79's build then ended SIGNOFF PASS with 29 checks
+passed and none open.
 
 Where the clock power goes
 ==========================
@@ -106,7 +106,7 @@ likely because the small gates' longer delay brings the gated branches
 nearer the 97th percentile that the padding aims at; that was not measured
 branch by branch. The tree of the 48 ps bound had registers up to 442 ps,
 95 ps after its earliest; that branch was not traced. The 54 ps bound is
-the flow's default from commit 4740f9c.
+the default of commit 4740f9c.
 
 Run 81: ``make signoff`` of commit 4740f9c
 ==========================================
@@ -153,9 +153,18 @@ other cells                                    10.40                10.36
 =============================================  ===================  ===================
 
 The clock cells draw 47% less than release 1.0's 11.15 mW, beyond the 40%
-aimed at.Its sign-off, run with ``--record`` in its own build folder, had not
-ended when this record was written, and its figures are not committed to
-``runs/signoff.csv``, which keeps release 1.1's.
+aimed at.Its sign-off, run with ``--record`` in its own build folder so that its
+figures are not compared with release 1.1's, ended SIGNOFF FAIL with 27
+checks passed. Besides the setup margin, the clock slew at TT failed::
+
+    fail slew/func/TT: 62.403 ps (at most 60), bank_array[10].bank_unit/pending_value[7]$_DFFE_PP_/CLK; 18 of 9333 pins over
+
+The tree stage had kept every pin behind an ``ICGx5`` within 54 ps at SS
+on the estimated wires, so that estimate does not bound the routed slew at
+TT for the small gates, as it did for run 78's large ones. Its figures
+(86.981 mW, setup +0.000891 ns, hold +0.008721 ns) are not committed to
+``runs/signoff.csv``, which keeps release 1.1's. The flow files were set
+back to release 1.1's after this run.
 
 Counting corrections
 ====================
@@ -191,8 +200,10 @@ What failed or was not run
 
 - Run 81 misses the setup margin of 20 ps at SS (+0.9 ps in the ECO's
   closing report) and the routed latency spread of 60 ps (106 ps), so its
-  tree is not released, although it is the flow of main from commit
-  4740f9c on. Release 1.1 stays 69d3a99 with run 78's tree.
+  tree is not released, although it was the flow of main from commit
+  4740f9c until the flow files were set back. It also failed the clock slew limit
+  at TT. Release 1.1 stays 69d3a99 with run 78's tree, and the flow files
+  are 69d3a99's again.
 - The clock power target is therefore missed in three attempts (runs 71,
   78 and 81), and ``clock-power`` stays in ``signoff/pending`` with run 78's
   9.09 mW as the best signed-off figure.

@@ -177,8 +177,8 @@ all 16 chains passed in the same run. Its final DEF and netlist are byte
 for byte run 78's, and its GDS differs only in the dates of its header
 records (`runs/r15_clock_power.rst`).
 
-`signoff run --release` on run 79's build was still running when this
-README was written, so its result is not recorded here.
+`signoff run --release` on run 79's build, at commit 2e29401, whose flow
+is 69d3a99's, ended SIGNOFF PASS with 29 checks passed and none open.
 
 ## Status
 
@@ -244,13 +244,16 @@ Open:
   tree, with `BUFx4` padding and `ICGx5` gates wherever their loads allow,
   draws 5.91 mW, 47% below 1.0, but its ECO closed setup at only +0.9 ps
   against the 20 ps margin and spread the routed registers over 106 ps.
-  That tree is the flow of main from commit 4740f9c on and is not
-  released; its whole sign-off had not ended when this README was written;
+  Its sign-off also failed the clock slew limit at TT on 18 register clock
+  pins, at up to 62.4 ps, although the tree stage had kept those gates'
+  pins within 54 ps at SS on estimated wires. The flow of main is again
+  release 1.1's, and the tree of commit 4740f9c is kept only in history;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
 - clock slew at TT passes with 1.1 ps to spare (58.9 ps). Since commit
-  4740f9c the tree stage reports its worst clock pin slew and the clock
-  cells' power, but judges neither;
+  4740f9c the tree stage reported its worst clock pin slew and the clock
+  cells' power, but that report went out again with run 81's tree, and the
+  tree stage has no clock slew check;
 - the ECO's margin step reads the extracted wires only of nets that
   `repair_design` did not change in the same round, so it should run first;
 - clock nets are not routed ahead of signal nets, which neither router here
