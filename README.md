@@ -177,8 +177,8 @@ all 16 chains passed in the same run. Its final DEF and netlist are byte
 for byte run 78's, and its GDS differs only in the dates of its header
 records (`runs/r15_clock_power.rst`).
 
-`signoff run --release` on run 79's build, at commit 2e29401, whose flow
-is 69d3a99's, ended SIGNOFF PASS with 29 checks passed and none open.
+`signoff run --release` on run 79's build, in its checkout of 69d3a99,
+ended SIGNOFF PASS with 29 checks passed and none open.
 
 ## Status
 
