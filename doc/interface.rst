@@ -3,9 +3,10 @@ Racer-TCD interface specification
 ================================
 
 This document gives what is seen at the ports and registers of
-``racer_tcd``, fully enough to verify the block from. Edges are rising edges
-of the clock named. A signal is sampled at an edge when its value just before
-that edge is taken.
+``racer_tcd``, fully enough to verify the block from. It describes revision
+1.2, whose ID is 0x54434402. Revision 1.1 differs only as the section
+"Revisions" gives. Edges are rising edges of the clock named. A signal is
+sampled at an edge when its value just before that edge is taken.
 
 Ports
 =====
@@ -50,7 +51,7 @@ A symbol is presented by holding ``symN_valid`` high with its port and
 samples for one ``clk`` cycle. The edge that samples it is its arrival edge
 a, and the core cycle count at that edge, modulo 1024, is its arrival time.
 
-The source must keep two rules for each port:
+The source must keep three rules for each port:
 
 * two symbols of one port are at least 4 cycles apart,
 * a port runs at 125 MBd + 100 ppm at most, with up to three cycles of lane
@@ -68,9 +69,17 @@ dispatch.
 
 A symbol is accepted when the core is out of reset and its port is enabled
 as seen in the core domain. Otherwise it is dropped and counted in DROPPED.
-When both lanes carry the same port in one cycle, lane 0's symbol is taken and
-lane 1's is dropped and counted in DROPPED. Symbols of one port are decoded in
-the order of their arrival edges, whichever lanes they use.
+Symbols of one port are decoded in the order of their arrival edges,
+whichever lanes they use.
+
+An arrival edge at which both lanes carry a valid symbol of the same port is
+a collision, and it breaks the third rule. Lane 1's symbol is then dropped
+and counted in DROPPED, and lane 0's symbol is accepted or dropped by the
+rule above. The edge is also counted once in COLLIDED, whether the port is
+enabled or not, so that software can tell a source fault from the drops of
+a disabled port. COLLIDED counts a collision in the same ``clk`` cycle in
+which DROPPED counts its lane 1 symbol. A valid symbol on lane 1 alone, or
+two valid symbols of different ports, is no collision.
 
 Decision lanes
 ==============
@@ -106,7 +115,10 @@ Let n be the first edge at which ``rst_n`` is sampled low.
 
 Let m be the first edge at which ``rst_n`` is sampled high again. The first
 symbol accepted is one sampled at edge m + 4, and a symbol at edge m + 3 is
-ignored without being counted. The core cycle count is 0 at edge m + 4.
+ignored without being counted. Collisions at edges from n + 2 to m + 3 are
+not counted either, the reset clears those counted before, and the first
+collision counted is one at edge m + 4. The core cycle count is 0 at edge
+m + 4.
 
 With ``test_mode`` high, ``rst_n`` acts on the core without the four edges of
 delay. This serves scan test only.
@@ -135,22 +147,25 @@ wait for a cut handshake to return to zero, and it completes within 9
 =======  ===========  ======  ======  ========================================================
 offset   name         access  domain  content
 =======  ===========  ======  ======  ========================================================
-0x000    ID           RO      fabric  0x54434401
+0x000    ID           RO      fabric  0x54434402
 0x004    CONFIG       RO      fabric  bits 3:0 ENGINES, bits 7:4 number of ports (8),
                                       bits 25:16 L (704)
 0x008    PORT_ENABLE  RW      fabric  bit p enables port p, reset 0
 0x00C    STATUS       RO      fabric  bit 0 CORE_RESET: the core's reset state seen in hclk
 0x010    CLEAR        WO      core    write 1 to clear: bit p SYMBOLS[p], bit 8 DROPPED,
-                                      bit 9 LATE, bit 10 SLACK_MIN; reads 0 with no handshake
+                                      bit 9 LATE, bit 10 SLACK_MIN, bit 11 COLLIDED; reads 0
+                                      with no handshake
 0x020    SYMBOLS[p]   RO      core    accepted symbols of port p at 0x020 + 4 p, wrapping
 0x040    DROPPED      RO      core    dropped symbols, wrapping
 0x044    LATE         RO      core    decisions delivered late, wrapping
 0x048    SLACK_MIN    RO      core    bits 9:0, the least slack of any decision since it was
                                       cleared, 1023 after reset or clear
+0x04C    COLLIDED     RO      core    collisions of both lanes on one port, wrapping
 =======  ===========  ======  ======  ========================================================
 
 Reads of any other address return 0, and writes to it or to a read-only
-register are ignored, both with an OKAY response.
+register are ignored, both with an OKAY response and no wait state, whether
+or not the core is in reset.
 
 The slack of a decision is the number of cycles between the edge at which
 its decision is written into the bank and the edge at which the equalizer
@@ -188,8 +203,9 @@ Where requests meet
 ===============================================  =========================================================
 case                                             outcome
 ===============================================  =========================================================
-both lanes carry one port in one cycle           lane 0 is accepted, lane 1 is dropped and counted in
-                                                 DROPPED
+both lanes carry one port in one cycle           lane 1 is dropped and counted in DROPPED, and the edge
+                                                 is counted in COLLIDED, at an enabled or a disabled
+                                                 port
 input write and decision write on one bank in    the input write goes first and the decision write waits in
 one cycle                                        the bank's pending register; nothing is seen at the ports
 two decisions due at one edge                    lower port number on lane 0
@@ -198,8 +214,9 @@ a counter read while it counts                   the value read lies between the
 CLEAR and a count event in one cycle             the clear wins and that event is not counted
 core register access while the core is in reset  ERROR, with ``ahb_hreadyout`` high again within 8
                                                  ``hclk`` cycles of ``rst_n`` falling
-core register access in the first cycle after    ERROR while CORE_RESET still reads 1, OKAY with the reset
-the core reset ends                              values once STATUS shows it clear
+core register access in the first cycle after    ERROR while CORE_RESET still reads 1, OKAY once STATUS
+the core reset ends                              shows it clear, with the reset values and the counts of
+                                                 events from edge m + 4 on
 core register access whose acknowledge arrives   OKAY with the value that the register held, which may be
 as the core enters reset, before CORE_RESET is   its reset value
 set
@@ -210,7 +227,29 @@ port enable falls while a port is mid-window     the port's open windows close a
                                                  the symbols already accepted
 port enable changes within 3 ``clk`` edges of a  the symbol is accepted or dropped, either outcome is
 symbol of that port                              allowed
+port enable changes within 3 ``clk`` edges of a  lane 0's symbol is accepted or dropped, lane 1's is
+collision of that port                           dropped, and the collision is counted in COLLIDED
+                                                 either way
+collision within 3 ``clk`` edges of the reset    not counted if at or before edge m + 3, counted from edge
+ending                                           m + 4
 ===============================================  =========================================================
 
 A port that is disabled, or that stops, emits the decisions of all its
 accepted symbols at their times and nothing after them.
+
+Revisions
+=========
+
+===========  ==========  ===============================================================
+revision     ID          change
+===========  ==========  ===============================================================
+1.0 and 1.1  0x54434401  first release; 1.1 changed power and layout, not the ports
+1.2          0x54434402  COLLIDED at 0x04C and CLEAR bit 11
+===========  ==========  ===============================================================
+
+Revision 1.2 adds COLLIDED because DROPPED alone mixes two causes. An
+equalizer that puts one port on both lanes in a cycle loses lane 1's symbol,
+and a port that is still disabled during link-up loses every symbol, so
+software reading DROPPED cannot tell the fault from the start-up. In revision
+1.1 the offset 0x04C was unmapped and answered a zero-wait OKAY with 0, CLEAR
+bit 11 was ignored, and the ID read 0x54434401. Nothing else differs.
