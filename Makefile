@@ -3,6 +3,7 @@ SIGNOFF_CONFIG := signoff/racer_tcd.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff \
 	power-classes
@@ -30,13 +31,14 @@ function:
 early: $(STITCH_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The checks of the RTL run beside the flow's front stages, and the scan
-# shift beside the early sign-off, four jobs at a time. Run one after the
-# other they took 23 minutes.
+# The checks of revision 1.2's RTL run beside release 1.1's flow front
+# stages, and the scan shift beside the early sign-offs, four jobs at a time.
+# Release 1.1's RTL is not changed by the ECO, so its function is not run
+# again here.
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
-ci-checks: model bench xcheck function flow-ci scan-sim early
+ci-checks: eco-model eco-xcheck eco-function flow-ci scan-sim early eco-early
 
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)

@@ -369,3 +369,160 @@ the access rates in the bench's workload run.
      - minor
      - The texts were changed with the RTL.
      - Not covered by a test.
+
+Revision 1.2 lane collision counter
+===================================
+
+Revision 1.2 adds COLLIDED and is made as an ECO on release 1.1's layout. The
+change request was reviewed against the requirements, the plan, the interface
+specification and the register unit's RTL before any work (rows E1 to E5).
+The changed specification and the first version of the RTL patch were then
+worked case by case by a reviewer who wrote neither (rows C1 to C6). That
+reviewer drove the ports of scratch copies in Icarus and Verilator, and ran
+the flow's synthesis commands on the register unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.1's final layout has every gap filled with filler and decap
+       cells, so the first new cell displaces a start cell and the frozen
+       placement check fails.
+     - blocks sign-off
+     - The ECO removes fill only where a new cell goes and fills the gaps
+       again afterwards. The ECO configuration's ``[frozen]`` table names the
+       fill cells under ``except`` with that reason, and fill is counted apart
+       from the cells added.
+     - The ECO configuration's ``frozen`` check, with its cells_added,
+       cells_removed and cells_moved figures in the run record.
+   * - E2
+     - The request edited the RTL, the bench and the model in place and put
+       ``[frozen]`` into the level's own configuration, so that make could no
+       longer rebuild release 1.1's database.
+     - blocks a requirement
+     - rtl/, tb/, tests/, model/ and the flow stay at release 1.1. The change
+       is ``eco/collided.patch``, which make applies to a copy under build/,
+       and the ECO has its own configuration ``racer_tcd_eco1`` with the
+       locked limits of that name.
+     - ``signoff run signoff/racer_tcd_eco1.toml`` in the release run. make
+       finds release 1.1's stages up to date in the same checkout.
+   * - E3
+     - The record check holds the main figures within 2% of
+       ``runs/signoff.csv``, and the counter's new excepted endpoints move
+       them, so a first clean run would fail it.
+     - blocks the release
+     - A recorded sign-off of the ECO on the kept release 1.1 build lands
+       first, and the clean run follows.
+     - The recorded run and the clean run, each a row of the run index.
+   * - E4
+     - Nets that the repair creates have no routed or extracted wires when
+       the margin step reads them, as in run 78's first ECO round, which left
+       27 pins over the slew limit.
+     - costs margin
+     - After its repair the ECO stage routes and extracts again, runs the
+       margin step, and then routes, extracts and checks again until a round
+       changes nothing.
+     - The ECO stage's last round report.
+   * - E5
+     - A mutant that holds an upper COLLIDED bit at 0 cannot be caught in
+       the bench's time and has no equivalence proof.
+     - minor
+     - Such bits are recorded survivors within the sign-off's bars, as bit 29
+       of SYMBOLS is. Dense collisions at a disabled port move the low bits.
+     - The ECO configuration's ``mutants`` check and the survivors record.
+   * - C1
+     - The first patch changed only the RTL. On the copy, the 1.1 bench failed
+       the ``ahb`` run on the ID, and with that fixed it failed on the wait
+       states of 0x04C, which it still took for an unmapped address. No run
+       read COLLIDED or wrote CLEAR bit 11.
+     - blocks a requirement
+     - The patch carries the bench, the model and the vectors. Every run
+       reads COLLIDED at its end, and the new cases go into the ``ahb``,
+       ``enable``, ``reset_core`` and ``reset_handshake`` runs.
+     - The ECO configuration's ``bench``. The twelve runs fail on release
+       1.1's RTL.
+   * - C2
+     - The specification said that a counter read once STATUS shows the core
+       reset clear returns the reset values. With collisions from edge m + 4
+       on, the first such read returned 20. "Collisions at edges up to m + 3"
+       also read as covering edges before the reset.
+     - minor
+     - The specification gives the edges n + 2 to m + 3 as never counted and
+       the read after the reset as holding counts of events from m + 4 on.
+     - Bench run ``reset_core``, with collisions in the reset and at m - 1 to
+       m + 4.
+   * - C3
+     - A write to 0x04C in core reset is a zero-wait OKAY, while one row of
+       the AHB table reads as ERROR for every core register access.
+     - minor
+     - The specification says that writes to a read-only register are a
+       zero-wait OKAY whether or not the core is in reset.
+     - Bench run ``ahb`` writes COLLIDED and checks the OKAY and its value.
+   * - C4
+     - Lane 0's unit has the new output too. Held at 0 and left open, it
+       gives a tie cell in the synthesized netlist that drives nothing.
+     - minor
+     - The ECO copies only cones of changed endpoints, so the tie cell is not
+       added to the layout.
+     - The ECO's change summary. The ECO configuration's ``equiv``.
+   * - C5
+     - Written like the other counters, with the reset over the enable,
+       COLLIDED got no clock gate, because synthesis maps that form to a
+       flip-flop type that its clock gating does not take. Its 32 flops
+       would have clocked on free ``clk`` leaves.
+     - minor
+     - The reset and the clear sit under the count enable. Synthesis then
+       gives the register unit 12 gates instead of 11, one of them
+       COLLIDED's.
+     - The synthesis statistics of the patched copy. The ECO configuration's
+       ``equiv``.
+   * - C6
+     - The units document listed the ports of ``tcd_bmu`` and
+       ``tcd_ahb_regs`` without the collision pulse.
+     - minor
+     - The units document gives the new port and its timing.
+     - Not covered by a test.
+
+Several cases cannot be placed to an exact edge from the ports, because
+CLEAR and every read cross the four-phase handshake and the port enables
+cross a synchronizer. For each of them the bench checks a bound instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - case
+     - why it cannot be placed
+     - check that stands in
+   * - the edge at which CLEAR acts
+     - the clear is made when the core answers the request
+     - Bench run ``enable`` clears COLLIDED among dense collisions and checks
+       the next read against the counts before and after the access.
+   * - the edge at which a read samples COLLIDED
+     - the held data is taken at the core's answer
+     - Bench run ``enable`` reads while it counts and checks the bound.
+   * - COLLIDED counting in the same cycle as DROPPED
+     - both are seen only through reads
+     - The reviewer's simulation at every edge found no collision pulse
+       without lane 1's drop. Bench run ``enable`` checks both counts after
+       a dense run.
+   * - a collision within 3 ``clk`` edges of a PORT_ENABLE change
+     - lane 0's symbol may be accepted or dropped
+     - The reviewer's simulation of 40 collisions across an enable change
+       counted all of them. No bench run covers it.
+   * - a wrap of COLLIDED at 2^32
+     - it takes 2^32 collisions
+     - None. The upper bits are mutant survivors.
+   * - collisions with ``test_mode`` high
+     - scan test only
+     - None.
+
+Scan shift and capture of the new flip-flops are not a case of the
+specification. The ECO stitches them into chains of their own clock, and the
+scan shift simulation of every chain on the 1.2 netlist covers the shift.

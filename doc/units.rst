@@ -48,12 +48,18 @@ symbol_port      out    3
 symbol_entry     out    64     the whole bank entry, arrival time included
 symbol_accepted  out    8      one-hot pulse per accepted symbol, for SYMBOLS[p]
 symbol_dropped   out    1      pulse per dropped symbol, for DROPPED
+symbol_collided  out    1      pulse per collision, for COLLIDED (revision 1.2, lane 1
+                               only)
 ===============  =====  =====  =====================================================
 
 The lane is registered at the arrival edge a, inside the unit. The entry of
 an accepted symbol is valid in cycle a + 3, so that ``tcd_bank`` registers it
 at edge a + 4 and the macro writes it at edge a + 5. Lane 1 drops its symbol
-when lane 0 carries a valid symbol of the same port in the same cycle.
+when lane 0 carries a valid symbol of the same port in the same cycle. From
+revision 1.2, lane 1's unit also registers that collision as
+``symbol_collided`` at edge a + 1, in the same register stage and from the
+same valid flag as ``symbol_dropped``, whether the port is enabled or not.
+Lane 0's output stays 0 and is left open.
 
 The first stage computes the 1D metrics and nearest points, and keeps each
 pair's two metrics less their minimum. The second sums these excesses into
@@ -142,7 +148,9 @@ AHB slave and counters
 ``tcd_ahb_regs`` holds both sides of the register handshake. Its ``hclk``
 side is the AHB-Lite slave, PORT_ENABLE and STATUS. Its ``clk`` side holds
 the counters and SLACK_MIN, answers the handshake and keeps the held data
-register. It has parameters ``ENGINES`` and ``LATENCY``.
+register. It has parameters ``ENGINES`` and ``LATENCY``. Revision 1.2 adds
+COLLIDED, whose reset and clear sit under its count enable, so that synthesis
+gives it a clock gate of its own, and widens the operation to 12 bits.
 
 ================  =====  =====  =====================================================
 port              dir    width  meaning
@@ -153,6 +161,7 @@ port_enable       out    8      PORT_ENABLE, in hclk
 clk, core_reset   in     1      core clock and reset
 symbol_accepted   in     8      count pulses of SYMBOLS[p]
 symbol_dropped    in     2      count pulses of DROPPED, one per lane
+symbol_collided   in     1      count pulses of COLLIDED (revision 1.2)
 decision_late     in     2      count pulses of LATE, one per output lane
 slack_valid       in     1      a decision's slack this cycle
 slack_cycles      in     10     the least slack of the decisions written this cycle
