@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff \
+.PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff proofs \
 	power-classes
 
 all: flow-timing
@@ -43,6 +43,12 @@ ci-checks: eco-model eco-xcheck eco-function flow-ci scan-sim early eco-early
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)
 	scripts/scan_shift.sh $(STITCH_DB) $(FLOW_BUILD)/stitch/scan_chains.txt
+
+# proofs of the two terms that the mutant survivors record calls redundant
+proofs:
+	@mkdir -p build/formal
+	sby -f --prefix build/formal/merge_gate scripts/prove_merge_gate.sby
+	sby -f -j 4 --prefix build/formal/store_write scripts/prove_store_write.sby
 
 # sustained workload on the routed netlist
 netlist-bench: $(FINAL_DB)

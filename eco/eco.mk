@@ -2,6 +2,7 @@ ECO_NAME := $(DESIGN)_eco1
 ECO_BUILD := build/$(ECO_NAME)
 ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_PATCH := eco/collided.patch
+ECO_CHANGE_ROUNDS := 16
 
 # Stage inputs of the ECO, hashed as the flow's stages are.
 define eco_inputs
@@ -39,7 +40,9 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # synthesis of the patched RTL, with release 1.1's script and settings
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).synth.v
-$(eval $(call eco_inputs,synth,flow/synth.tcl $(PLATFORM_VIEWS) $(ECO_DESIGN),\
+# The copy's files follow from the patch and the files copied, which stand in
+# for them here, because the copy does not exist yet when make reads this.
+$(eval $(call eco_inputs,synth,flow/synth.tcl $(PLATFORM_VIEWS) $(ECO_DESIGN) $(ECO_PATCH) $(ECO_COPIED),\
 	$(YOSYS_VERSION) $(ENGINES) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_RECIPE) $(SYNTH_UNITS)))
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha256
 	$(call run_eco_step,synth,synth,REPORTS_DIR=$(abspath $(ECO_BUILD)/synth) SYNTH_NETLIST=$(abspath $@) \
@@ -63,3 +66,20 @@ eco-function: $(ECO_DESIGN)
 # constraints of the patched design, on its synthesized netlist
 eco-early: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/eco1_early
+
+# netlist change
+# The change is derived from the patched RTL's synthesis against release
+# 1.1's final netlist, and is proved on the changed endpoints before it is
+# written. New registers keep their synthesized names, which the sign-off's
+# equivalence check pairs.
+ECO_CHANGE := $(ECO_BUILD)/change/$(DESIGN).change.tcl
+$(eval $(call eco_inputs,change,eco/derive_change.py $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(PLATFORM_VIEWS),\
+	$(YOSYS_VERSION) $(ECO_CHANGE_ROUNDS)))
+$(ECO_CHANGE): $(ECO_BUILD)/change/inputs.sha256
+	$(call run_eco_step,change,derive,python3 eco/derive_change.py --base $(FINAL_NETLIST) \
+		--new $(ECO_SYNTH_NETLIST) --platform $(PLATFORM_VIEWS) --work $(ECO_BUILD)/change --prefix "" \
+		--rounds $(ECO_CHANGE_ROUNDS) --output $@ --summary $(ECO_BUILD)/change/summary.txt)
+
+.PHONY: eco-change
+eco-change: $(ECO_CHANGE)
+	@cat $(ECO_BUILD)/change/summary.txt
