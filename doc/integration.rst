@@ -12,6 +12,8 @@ named. Release 1.1 gates the register file clocks by their accesses and
 rebuilds the clock tree. Its interface, resets, scan and supply feed are
 those of release 1.0, and its clock arrivals are given below. Its other
 figures are in the README and in the run record of runs 74 to 78.
+Release 1.2 is an ECO on release 1.1's layout that adds one register. What
+it changes for the chip is given in "Changes in release 1.2" at the end.
 
 Clocks
 ======
@@ -388,3 +390,30 @@ filter and the final check still guard against a kit that mixes them. The
 layout stream reads only the RVT and LVT cell layouts, and the SLVT count of
 ``make final-checks`` found no SLVT cell among run 57's 122,467. Note that the kit
 links its FF RVT SIMPLE file to a later release (250407) of that library.
+
+Changes in release 1.2
+======================
+
+Release 1.2 adds COLLIDED, a count of the cycles in which both symbol lanes
+carried one port, so that software can tell an equalizer fault from the
+drops of a disabled port. The ports, the pins, the outline, the supply feed,
+the decision latency and the decisions are those of release 1.1.
+
+=======================  ================================  ================================
+item                     release 1.1                       release 1.2
+=======================  ================================  ================================
+ID at 0x000              0x54434401                        0x54434402
+0x04C                    unmapped, zero-wait OKAY, reads   COLLIDED, a core register: wait
+                         0                                 states through the handshake,
+                                                           ERROR in core reset
+CLEAR bit 11             ignored                           clears COLLIDED
+scan chains 0 to 14      617 or 618 flops                  617 to 634 flops
+scan chain 15 (hclk)     73 flops, inverted                74 flops, true
+=======================  ================================  ================================
+
+Software that probed 0x04C as an unmapped address, or that relied on its
+zero-wait response, must be changed. A driver can tell the revisions apart
+by ID. The 34 new flip-flops lie in the scan chains of their own clock, so
+the tester's patterns must be generated again from the 1.2 chain file. The
+longest chain grows to 634 stages, which takes 6.34 us at the 100 MHz shift
+clock.

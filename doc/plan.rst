@@ -775,3 +775,55 @@ total                                                  50,500
 ENGINES is set to the value from 2 to 4 whose placed cell count comes nearest
 50,000, with the growth from scan, tree and repair measured at the first
 placement. The measured counts are kept in the run records.
+
+Revisions
+=========
+
+Revision 1.2 adds the COLLIDED register and CLEAR bit 11 and changes the ID,
+as the interface specification's Revisions section gives. Nothing else of
+the function changes. It is made as a functional ECO on release 1.1's
+routed layout, so that release 1.1's cells keep their places and only the
+nets that the change touches are routed again.
+
+Release 1.1's RTL, bench, vectors, model and flow stay in ``rtl/``,
+``tb/``, ``tests/``, ``model/`` and ``flow/``, and make still builds release
+1.1's layout from them. The change is ``eco/collided.patch``. make copies
+those folders into ``build/racer_tcd_eco1/source``, applies the patch to the
+copy, and synthesizes the copy with release 1.1's synthesis script and
+settings. The ECO's sign-off configuration, ``signoff/racer_tcd_eco1.toml``,
+reads the copy and the ECO's layout.
+
+In the RTL, lane 1's branch-metric unit registers a valid collision as
+``symbol_collided`` beside ``symbol_dropped``, and the register unit counts
+it in COLLIDED at the same edge as DROPPED counts the dropped symbol.
+COLLIDED is read through the existing handshake and cleared by CLEAR bit 11,
+and its reset and clear sit under its count enable, so that synthesis gives
+it a clock gate of its own. COLLIDED is kept out of the array that the other
+counters are read from, because synthesis names those counters' flip-flops
+by their place in it.
+
+The ECO stage has these steps, each in a session of its own.
+
+1. ``eco/derive_change.py`` compares the patched RTL's synthesized netlist
+   with release 1.1's final netlist. Registers are paired by name. Both
+   netlists are simulated on random vectors, and every endpoint whose
+   function differs has its new cone copied back to the first net that the
+   1.1 netlist already has. The change is proved on the changed endpoints
+   with Yosys SAT before it is written, and each counterexample goes back
+   into the vectors for the next derivation. A 1.1 cell that loses its loads
+   is left in place, so that no 1.1 cell is removed.
+2. ``eco/insert.tcl`` applies the change to release 1.1's final database.
+   Each new cell takes free sites near its pins, with every 1.1 cell locked,
+   and fill is removed only under new cells. New flip-flops become scan
+   flip-flops and are stitched into a chain of their own clock by cutting
+   the nearest link. The new clock gate becomes the tree's gate cell, takes
+   ``scan_en`` as its test enable, and is hung on a nearby branch whose
+   driver stays within the tree's load and span rule.
+3. ``eco/rounds.sh`` routes the nets that the step before changed, extracts
+   the layout, and repairs it on the extracted wires. The margin step buffers
+   the stage's own pins within 10% of a slew or capacitance limit, setup is
+   repaired by sizing the change's cells only, and hold by buffers, in the
+   function mode and then in the shift mode. The rounds end with the first
+   round whose repairs change nothing.
+4. Release 1.1's final stage fills the gaps again and writes the database,
+   DEF and netlist, and the stream rule writes the GDS.

@@ -96,6 +96,12 @@ foreach inst $macros {
 # utilization
 # The core was sized from the synthesized cells, each scan flop counting as
 # the DFFHQN that it replaced. Regions are measured on what stands in them.
+# A filled layout, such as the ECO's, names its fill cells in FILL_CELLS,
+# and they are not counted.
+set fill_masters {}
+if {[info exists ::env(FILL_CELLS)]} {
+    set fill_masters $::env(FILL_CELLS)
+}
 set synthesized 0.0
 set placed 0.0
 set macro_area 0.0
@@ -105,7 +111,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [area $inst]}]
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]
+            || [lsearch -exact $fill_masters [$master getName]] >= 0} {
         continue
     }
     set placed [expr {$placed + [area $inst]}]
@@ -139,7 +146,7 @@ foreach region [$block getRegions] {
     }
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock] || [lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
             continue
         }
         set cell [box_of $inst]
