@@ -353,7 +353,8 @@ the access rates in the bench's workload run.
      - The store write of a backward step is made only for an entry below
        the window's symbol count. No bench can see the term, because the
        entries that it keeps from being written are never read.
-     - Bench run ``deadline``. The term is listed with the mutant survivors.
+     - Bench run ``deadline``. ``scripts/prove_store_write.sby`` proves that
+       the term changes no output, with the store's contents modelled.
    * - M5
      - A gate whose enable or test enable is tied high passes every bench
        run, because the macro's own enables still qualify each access.
@@ -396,9 +397,9 @@ the flow's synthesis commands on the register unit.
        placement check fails.
      - blocks sign-off
      - The ECO removes fill only where a new cell goes and fills the gaps
-       again afterwards. The ECO configuration's ``[frozen]`` table names the
-       fill cells under ``except`` with that reason, and fill is counted apart
-       from the cells added.
+       again afterwards, and fill is counted apart from the cells added. The
+       frozen check's placement keep does not count fill, so the ECO
+       configuration lists no exception for it.
      - The ECO configuration's ``frozen`` check, with its cells_added,
        cells_removed and cells_moved figures in the run record.
    * - E2

@@ -76,6 +76,11 @@ proc eco_add_cell {instance master_name} {
     if {$master eq "NULL"} {
         error "eco: no master $master_name for $instance"
     }
+    # A flattened name keeps its hierarchy's brackets escaped, as the 1.1
+    # cells' names do, or the extracted parasitics do not match the cell.
+    if {[string first / $instance] >= 0} {
+        set instance [regsub -all {([][])} $instance {\\\1}]
+    }
     if {[[ord::get_db_block] findInst $instance] ne "NULL"} {
         error "eco: a cell $instance exists already"
     }
@@ -91,12 +96,28 @@ proc eco_add_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
 
+# The change names input ports as the synthesized netlist has them, but in
+# the layout each input port drives only its port buffer, or a hold buffer in
+# front of it. A new cell's pin on a port's net is therefore joined to that
+# buffer's output instead.
 proc eco_connect {instance pin net} {
     set iterm [find_pin $instance $pin]
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
-    $iterm connect [find_net $net]
+    set target [find_net $net]
+    if {[$iterm isInputSignal] && [llength [$target getBTerms]]} {
+        foreach load [$target getITerms] {
+            set buffer [$load getInst]
+            if {[$load isInputSignal] && [odb::dbIntProperty_find $buffer eco_round] eq "NULL"
+                    && [regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+                set target [[$buffer findITerm Y] getNet]
+                puts "eco: $instance/$pin joins the port buffer [$buffer getName] of $net"
+                break
+            }
+        }
+    }
+    $iterm connect $target
 }
 
 proc eco_disconnect {instance pin} {

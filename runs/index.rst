@@ -92,6 +92,7 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 79     69d3a99    final   +0.022      0.0         +0.027  0         0      n/a         r15_clock_power
 80     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r15_clock_power
 81     4740f9c    final   +0.001      0.0         +0.013  0         0      n/a         r15_clock_power
+82     bb8b4e8    eco     +0.022      0.0         +0.010  0         0      n/a         r16_release_1_2
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

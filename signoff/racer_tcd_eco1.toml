@@ -1,5 +1,5 @@
 include = "signoff/racer_tcd_eco1.limits.toml"
-design = "build/racer_tcd_eco1/source/design.json"
+design = "build/racer_tcd_eco1/design.json"
 patience = 4
 
 # The design is release 1.1's RTL with eco/collided.patch applied, in a copy
@@ -86,14 +86,13 @@ names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", 
 reason = "The slave treats sequential and non-sequential transfers alike, so HTRANS[0] is not read. The widest writable register is CLEAR, whose bits end at 11."
 
 # Everything that the ECO must leave alone, against release 1.1's final
-# layout. The filler and decap cells that lay where new cells went were
-# removed, and the gaps filled again after placement.
+# layout. The filler and decap cells under new cells are removed and the
+# gaps filled again, which the placement keep does not count (run 82), so
+# no exception is listed.
 [frozen]
 start = "build/racer_tcd/final/racer_tcd.final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "filler and decap cells are taken out only under the ECO's new cells and put back around them, and are counted apart from the cells added"
 
 # targets of release 1.2, against release 1.1's sign-off (run 79)
 [[goal]]

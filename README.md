@@ -8,9 +8,11 @@ decision lanes, exactly 704 core cycles after each symbol arrived. It is one
 flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 900 MHz, with two window engines and 18 SRAM macros.
 
-![routed layout](runs/layout_routed.png)
+![routed layout](runs/layout_routed_1_2.png)
 
-The picture is the routed layout of run 78, the database of release 1.1.
+The picture is the routed layout of run 82, release 1.1's layout after the
+ECO of revision 1.2. `runs/layout_routed.png` is run 78's, the database of
+release 1.1.
 `runs/r46_congestion.png` is the global route's congestion of run 46, from
 the flow of release 1.0.
 
@@ -29,6 +31,35 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79, see "Release 1.1 sign-off" |
+| 1.2 | not made | the ECO of revision 1.2 on release 1.1's layout; run 82's sign-off failed, see "Revision 1.2" |
+
+## Revision 1.2
+
+Revision 1.2 adds COLLIDED at 0x04C, a count of the cycles in which both
+symbol lanes carried one port, clears it with CLEAR bit 11, and reads ID
+0x54434402 (the interface specification, "Revisions"). It is a functional
+ECO on release 1.1's routed layout. Release 1.1's RTL, bench, vectors, model
+and flow stay in `rtl/`, `tb/`, `tests/`, `model/` and `flow/`, and make
+still builds release 1.1's layout from them. `eco/collided.patch` holds the
+change of the RTL, bench, model and vectors, which make applies to a copy in
+`build/racer_tcd_eco1/source`. The scripts of the ECO stage are in `eco/`,
+and its sign-off configuration is `signoff/racer_tcd_eco1.toml`, with the
+locked limits of that name and a frozen table against release 1.1's final
+layout. The plan's Revisions section describes the steps.
+
+Run 82 applied the ECO to run 79's release 1.1 build in 95 minutes at 8
+threads: 220 cells of the change and 38 of its repair were added, no 1.1
+cell was removed, resized or moved, and 495 nets were routed again. Setup at
+SS (+21.7 ps), hold (+10.1 ps), clock slew at TT (58.946 ps) and port skew
+(32.1 ps) are release 1.1's, and equivalence with the patched RTL's
+synthesis, LVS, DRC, routing and slack passed. The sign-off ended SIGNOFF
+FAIL with 21 checks passed, on four causes that are fixed in the scripts and
+the configuration but not yet run again: the configuration named release
+1.1's RTL for the rtl check and gate simulation, the new flip-flops' names
+did not match the extraction's, so power and drop were not measured, new
+decode cells met AHB ports ahead of their buffers, and an exception matched
+nothing (`runs/r16_release_1_2.rst`, the `racer_tcd_eco1` rows of
+`signoff/pending`).
 
 Release 1.0 contains the frozen RTL, the bench, the flow that builds the
 layout and the hand-off views from a clean checkout, the library set-up
@@ -260,9 +291,15 @@ Open:
   can order;
 - the block's 2% share of the IR drop, which no check holds (`ir-share` in
   `signoff/pending`), though run 57 measured 1.35%;
+- revision 1.2: the ECO run again with the fixed insertion and
+  configuration, a recorded sign-off of `racer_tcd_eco1` with SIGNOFF PASS,
+  then one clean `make signoff` and `signoff run --release` on it, the 1.2
+  power against the 91 mW target, and the interface comparison of the 1.2
+  timing model;
 - the symbols counter's bit 29, a mutant that no bench run within the
-  sign-off's 40 s can reach, and the engine's store write term, which no
-  bench can see and which has no proof (`runs/mutant_survivors.rst`);
+  sign-off's 40 s can reach. The engine's store write term, which no bench
+  can see, is now proved to change no output with the store's contents
+  modelled (`scripts/prove_store_write.sby`, `runs/mutant_survivors.rst`);
 - the read crossbar decodes each backward unit's 3-bit port number into its
   bank selects in its first stage, although a backward pass only reads its
   own port's two banks. The decode meets timing and is kept, because a
@@ -287,8 +324,13 @@ command.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench, four-state check, the function part of the sign-off with coverage and mutants, the flow through placement and scan stitching with its checks, the scan shift simulation, and `signoff run --early` on the placed database |
-| `make signoff` | the whole level from a clean checkout: the flow to GDS, the hand-off views, the four-state check, the project's own checks on the routed design and the whole `signoff run`; `RECORD=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command: revision 1.2's model self-test, four-state check and function sign-off with bench, coverage and mutants, release 1.1's flow through placement and scan stitching with its checks, the scan shift simulation, `signoff run --early` on the placed database, and the ECO configuration's early sign-off on the patched synthesis |
+| `make signoff` | revision 1.2 from a clean checkout: release 1.1's flow to GDS, the ECO on its final layout, the 1.2 hand-off views, the four-state check of the patched RTL, the project's own checks on the ECO's layout and `signoff run signoff/racer_tcd_eco1.toml`; `RECORD=--record` renews the ECO's rows of `runs/signoff.csv` |
+| `make signoff-base` | release 1.1's sign-off alone, on its own layout and views |
+| `make eco-source`, `make eco-synth`, `make eco-change` | the patched copy, its synthesis, and the netlist change derived from it |
+| `make eco-stage`, `make eco-gds`, `make eco-handoff`, `make eco-record` | the ECO's insertion and rounds, its final layout and stream, its hand-off views, and its record excerpt and picture |
+| `make eco-function`, `make eco-xcheck`, `make eco-early` | the function sign-off, the four-state run and the early sign-off of revision 1.2 |
+| `make proofs` | the proofs of the merge gate term and the store write term |
 | `make bench` | every bench run in Verilator |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make flow-timing` | the flow to repaired placement and its timing reports in both modes |
