@@ -78,8 +78,9 @@ reason = "The core reset copy of the register unit passes a two-stage tcd_sync i
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
-         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]",
-         "ahb_hwdata[31]"]
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "The slave treats sequential and non-sequential transfers alike, so HTRANS[0] is not read. The widest writable register is CLEAR, whose bits end at 10."
 
 # The activity is taken from the steady eight-port part of the workload run,

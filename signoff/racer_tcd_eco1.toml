@@ -80,9 +80,10 @@ reason = "The core reset copy of the register unit passes a two-stage tcd_sync i
 # fabric inputs that no register reads
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
-         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]",
-         "ahb_hwdata[31]"]
+names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+         "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+         "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "The slave treats sequential and non-sequential transfers alike, so HTRANS[0] is not read. The widest writable register is CLEAR, whose bits end at 11."
 
 # Everything that the ECO must leave alone, against release 1.1's final
