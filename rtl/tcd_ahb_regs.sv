@@ -121,6 +121,8 @@ module tcd_ahb_regs #(
   logic [1:0] channel_idle;
   logic reset_held;
   logic start;
+  logic answered;
+  logic refused;
   logic pending_error;
   logic pending_done;
   logic [31:0] read_data;
@@ -129,8 +131,14 @@ module tcd_ahb_regs #(
   assign next_channel = channel_idle[!channel] ? !channel : channel;
   assign start = hresetn && channel_idle[next_channel]
                  && (address_core && !ahb_hwrite || core_pending && !core_requested && !core_reset_seen);
-  assign pending_error = core_pending && core_reset_seen;
-  assign pending_done = core_pending && core_requested && acknowledge_seen[channel] && !core_reset_seen;
+  assign answered = core_pending && core_requested && acknowledge_seen[channel];
+
+  // A requested CLEAR gets the response that the core gave with its
+  // acknowledge, because only the core knows whether it applied the clear.
+  // CORE_RESET reaches hclk later than the core leaves a short reset, so it
+  // can rise while a clear that the core applied after the reset is pending.
+  assign pending_error = core_pending && (core_write && core_requested ? answered && refused : core_reset_seen);
+  assign pending_done = answered && !pending_error;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -261,6 +269,12 @@ module tcd_ahb_regs #(
   end
 
   assign answer = |(request_seen & ~acknowledge);
+
+  // a request answered in reset is refused
+  always_ff @(posedge clk) begin
+    if (answer)
+      refused <= core_reset;
+  end
 
   // counters
   logic [31:0] symbols [8];

@@ -35,6 +35,11 @@ module tcd_scheduler #(
   // first write of a symbol accepted once the enable rises again.
   localparam int ENABLE_DELAY = 4;
 
+  // A falling enable closes up to two windows while a full window can still wait, and a fabric
+  // reset shortly after a re-enable closes one more. The interface's rules for software bound the
+  // falls, and four entries hold the worst case that they allow.
+  localparam int READY_DEPTH = 4;
+
   logic       write_valid [8];
   logic [9:0] write_deadline [8];
 
@@ -44,10 +49,10 @@ module tcd_scheduler #(
   logic       open_valid [8][2];
   logic [6:0] open_start [8];
   logic [9:0] open_deadline [8][2];
-  logic       ready_valid [8][2];
-  logic [6:0] ready_start [8][2];
-  logic [5:0] ready_count [8][2];
-  logic       ready_early [8][2];
+  logic       ready_valid [8][READY_DEPTH];
+  logic [6:0] ready_start [8][READY_DEPTH];
+  logic [5:0] ready_count [8][READY_DEPTH];
+  logic       ready_early [8][READY_DEPTH];
 
   logic [7:0] enable_delay [ENABLE_DELAY];
   logic [7:0] port_close;
@@ -155,22 +160,25 @@ module tcd_scheduler #(
       logic       valid [2];
       logic [6:0] start;
       logic [9:0] deadline [2];
-      logic       queued [2];
-      logic [6:0] queued_start [2];
-      logic [5:0] queued_count [2];
-      logic       queued_early [2];
+      logic       queued [READY_DEPTH];
+      logic [6:0] queued_start [READY_DEPTH];
+      logic [5:0] queued_count [READY_DEPTH];
+      logic       queued_early [READY_DEPTH];
       logic [7:0] count_after;
       logic       close [2];
       logic       full;
       logic [6:0] held;
+      logic       lost;
 
       for (int index = 0; index < 2; index++) begin
         valid[index] = open_valid[port][index];
         deadline[index] = open_deadline[port][index];
-        queued[index] = ready_valid[port][index];
-        queued_start[index] = ready_start[port][index];
-        queued_count[index] = ready_count[port][index];
-        queued_early[index] = ready_early[port][index];
+      end
+      for (int entry = 0; entry < READY_DEPTH; entry++) begin
+        queued[entry] = ready_valid[port][entry];
+        queued_start[entry] = ready_start[port][entry];
+        queued_count[entry] = ready_count[port][entry];
+        queued_early[entry] = ready_early[port][entry];
       end
       start = open_start[port];
       count_after = write_count[port] + 8'(write_valid[port]);
@@ -190,11 +198,13 @@ module tcd_scheduler #(
 
       // the dispatched window leaves the queue
       if (chosen[port]) begin
-        queued[0] = queued[1];
-        queued_start[0] = queued_start[1];
-        queued_count[0] = queued_count[1];
-        queued_early[0] = queued_early[1];
-        queued[1] = 1'b0;
+        for (int entry = 0; entry < READY_DEPTH - 1; entry++) begin
+          queued[entry] = queued[entry+1];
+          queued_start[entry] = queued_start[entry+1];
+          queued_count[entry] = queued_count[entry+1];
+          queued_early[entry] = queued_early[entry+1];
+        end
+        queued[READY_DEPTH-1] = 1'b0;
       end
 
       // close on the 56th symbol, the deadline or a falling enable, the older window first
@@ -202,24 +212,24 @@ module tcd_scheduler #(
       full = valid[0] && held == 7'd56;
       close[0] = valid[0] && (full || deadline[0] == count || port_close[port]);
       close[1] = valid[1] && (deadline[1] == count || port_close[port]);
+      lost = 1'b0;
       for (int index = 0; index < 2; index++)
         if (close[index]) begin
           logic [6:0] closed_start;
           logic [5:0] closed_count;
+          logic       placed;
           closed_start = index == 0 ? start : start + 7'd32;
           closed_count = index == 0 ? 6'(held) : 6'(held - 7'd32);
-          // a full queue only follows enables toggled faster than windows can be decoded
-          if (!queued[0]) begin
-            queued[0] = 1'b1;
-            queued_start[0] = closed_start;
-            queued_count[0] = closed_count;
-            queued_early[0] = !(index == 0 && full);
-          end else if (!queued[1]) begin
-            queued[1] = 1'b1;
-            queued_start[1] = closed_start;
-            queued_count[1] = closed_count;
-            queued_early[1] = !(index == 0 && full);
-          end
+          placed = 1'b0;
+          for (int entry = 0; entry < READY_DEPTH; entry++)
+            if (!placed && !queued[entry]) begin
+              queued[entry] = 1'b1;
+              queued_start[entry] = closed_start;
+              queued_count[entry] = closed_count;
+              queued_early[entry] = !(index == 0 && full);
+              placed = 1'b1;
+            end
+          lost |= !placed;
         end
       if (close[1])
         valid[1] = 1'b0;
@@ -233,22 +243,27 @@ module tcd_scheduler #(
       if (core_reset) begin
         valid[0] = 1'b0;
         valid[1] = 1'b0;
-        queued[0] = 1'b0;
-        queued[1] = 1'b0;
+        for (int entry = 0; entry < READY_DEPTH; entry++)
+          queued[entry] = 1'b0;
         count_after = 8'd0;
       end
 
       for (int index = 0; index < 2; index++) begin
         open_valid[port][index] <= valid[index];
         open_deadline[port][index] <= deadline[index];
-        ready_valid[port][index] <= queued[index];
-        ready_start[port][index] <= queued_start[index];
-        ready_count[port][index] <= queued_count[index];
-        ready_early[port][index] <= queued_early[index];
+      end
+      for (int entry = 0; entry < READY_DEPTH; entry++) begin
+        ready_valid[port][entry] <= queued[entry];
+        ready_start[port][entry] <= queued_start[entry];
+        ready_count[port][entry] <= queued_count[entry];
+        ready_early[port][entry] <= queued_early[entry];
       end
       open_start[port] <= start;
       write_count[port] <= count_after;
       port_ready[port] <= queued[0] && !queued_start[0][0] == !count_next[1];
+
+      if (!core_reset)
+        assert (!lost) else $error("tcd_scheduler: port %0d closed a window with its ready queue full", port);
     end
   end
 
