@@ -59,6 +59,11 @@ reason = "The operation of a request is loaded before its request rises and hold
 
 [[crossing]]
 scheme = "qualified"
+from = ["registers.refused"]
+reason = "The core loads refused in the cycle in which the acknowledge rises, and the fabric side reads it for a CLEAR's response only once the acknowledge synchronizer shows that edge in hclk."
+
+[[crossing]]
+scheme = "qualified"
 from = ["registers.held_data"]
 to = ["registers.read_data"]
 reason = "The held data is loaded in the cycle in which the acknowledge rises, and read_data takes it only once the acknowledge synchronizer shows that edge in hclk."
