@@ -3,9 +3,8 @@ SIGNOFF_CONFIG := signoff/racer_tcd.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
-include eco/eco.mk
 
-.PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff signoff-base eco-final-checks proofs \
+.PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff proofs \
 	power-classes
 
 all: flow-timing
@@ -31,14 +30,12 @@ function:
 early: $(STITCH_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The checks of revision 1.2's RTL run beside release 1.1's flow front
-# stages, and the scan shift beside the early sign-offs, four jobs at a time.
-# Release 1.1's RTL is not changed by the ECO, so its function is not run
-# again here.
+# The function sign-off runs beside the flow's front stages, and the scan
+# shift beside the early sign-off, four jobs at a time.
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
-ci-checks: eco-model eco-xcheck eco-function flow-ci scan-sim early eco-early
+ci-checks: model xcheck function flow-ci scan-sim early
 
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)
@@ -72,32 +69,10 @@ final-checks: $(FINAL_GDS) $(CTS_TIMING_REPORTS)
 	grep -h "^mode\|^tree:" $(CTS_TIMING_REPORTS) || status=1; \
 	exit $$status
 
-# own checks on the ECO's routed layout
-# The ECO's layout keeps release 1.1's fill, so the floorplan check is told
-# the fill cells, which it does not count as used area.
-eco-final-checks: $(ECO_FINAL_GDS)
-	@status=0; \
-	INPUT_DB=$(ECO_FINAL_DB) CHAIN_FILE=$(ECO_CHAIN_FILE) REGION_LIMIT=$(REGION_LIMIT) FILL_CELLS="$(FILL_CELLS)" \
-		MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$(SCAN_CHAINS) openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	SLVT_INPUT=$(ECO_FINAL_DB) openroad -exit -no_splash scripts/count_slvt.tcl || status=1; \
-	scripts/scan_shift.sh $(ECO_FINAL_DB) $(ECO_CHAIN_FILE) || status=1; \
-	grep -h "^eco:" $(ECO_DIR)/rounds.log || status=1; \
-	exit $$status
-
-# Release 1.2 from a clean checkout: release 1.1's flow to GDS, the ECO on
-# its final layout, the four-state check of the patched RTL, the project's
-# own checks on the ECO's layout, and the ECO's sign-off. RECORD=--record
-# renews the ECO's rows of runs/signoff.csv.
-signoff: flow-gds eco-gds eco-handoff
-	@status=0; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-final-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff/$(ECO_NAME) || status=1; \
-	exit $$status
-
-# Release 1.1 alone, as its own commit builds it: the flow to GDS, the
-# hand-off views, its checks and its sign-off.
-signoff-base: flow-gds flow-handoff
+# The whole level from a clean checkout: the flow to GDS and the hand-off
+# views, the four-state check, the project's own checks, and sign-off.
+# RECORD=--record renews runs/signoff.csv.
+signoff: flow-gds flow-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
