@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 
 .PHONY: all model vectors bench xcheck function early ci ci-checks clean scan-sim netlist-bench final-checks signoff proofs \
-	power-classes
+	power-classes scheduler-stress
 
 all: flow-timing
 
@@ -22,6 +22,10 @@ bench:
 xcheck:
 	scripts/check_x_after_reset.sh
 
+# the scheduler alone under the enable rules' worst traffic
+scheduler-stress:
+	scripts/scheduler_stress.sh
+
 # sign-off of the function on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -30,12 +34,12 @@ function:
 early: $(STITCH_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The function sign-off runs beside the flow's front stages, and the scan
-# shift beside the early sign-off, four jobs at a time.
+# The function sign-off and the scheduler stress run beside the flow's front
+# stages, and the scan shift beside the early sign-off, four jobs at a time.
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
-ci-checks: model xcheck function flow-ci scan-sim early
+ci-checks: model xcheck scheduler-stress function flow-ci scan-sim early
 
 # scan shift through the stitched netlist
 scan-sim: $(STITCH_DB)
@@ -80,4 +84,4 @@ signoff: flow-gds flow-handoff
 	exit $$status
 
 clean: flow-clean
-	rm -rf build/bench build/xcheck build/signoff build/scan-sim build/netlist-bench
+	rm -rf build/bench build/xcheck build/signoff build/scan-sim build/netlist-bench build/scheduler-stress
