@@ -263,9 +263,12 @@ def decode_port(events, full_gap=FULL_GAP):
     ("close", cycle) for a falling port enable, and ("reset", n, delay) for a
     core reset whose rst_n is first sampled low at edge n and reaches the core
     delay edges later (4, or 0 with test_mode high). origin is the edge at
-    which the core cycle count was 0. Returns (arrival, due, decision) for
-    every delivered symbol. full_gap changes the deadline rule, so that a
-    test can show which rule its traffic depends on.
+    which the core cycle count was 0. A close's cycle is the one in which the
+    first symbol that the enable drops would have been written, WRITE_DELAY
+    cycles after that symbol's arrival edge, and a window whose deadline
+    falls in that cycle or earlier is closed by its deadline. Returns
+    (arrival, due, decision) for every delivered symbol. full_gap changes the
+    deadline rule, so that a test can show which rule its traffic depends on.
     """
     delivered = []
     segment = []
@@ -281,11 +284,13 @@ def decode_port(events, full_gap=FULL_GAP):
                 delivered.append((arrival, due, decision))
         segment.clear()
 
-    for event in events:
+    for position, event in enumerate(events):
         if event[0] == "symbol":
             segment.append((event[1], event[2], event[3]))
         elif event[0] == "close":
-            finish(event[1], None)
+            # a core reset after the close still stops the decisions due after it
+            resets = [later[1] + later[2] for later in events[position + 1:] if later[0] == "reset"]
+            finish(event[1], resets[0] if resets else None)
         elif event[0] == "reset":
             finish(None, event[1] + event[2])
         else:
