@@ -527,3 +527,104 @@ cross a synchronizer. For each of them the bench checks a bound instead.
 Scan shift and capture of the new flip-flops are not a case of the
 specification. The ECO stitches them into chains of their own clock, and the
 scan shift simulation of every chain on the 1.2 netlist covers the shift.
+
+Faults of release 1.1
+=====================
+
+Two faults of release 1.1 were reported from its ports after release (rows F1,
+F2 and F4). The scheduler stress, written for their mend, showed a third
+(row F3). The mends and the changed specification were then worked case by
+case by a reviewer who wrote neither (rows V1 to V5). That reviewer drove
+``tcd_ahb_regs`` alone in a scratch bench with core resets of 1 to 12 edges
+at every ``clk`` phase and ``hclk`` from 300 MHz down to 5 MHz (12,288 cases,
+no response that disagreed with its effect), ran the scheduler stress with
+its own settings, and modelled the dispatch rules apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - All eight ports at full rate with window 0 of each ready together, then
+       a disable seen 1 to 5 edges after symbol 64. The disable closes two
+       more windows of a port whose window 0 still waits, both ready entries
+       are taken, and symbol 64 leaves with the bank's stale bits.
+     - blocks a requirement
+     - The scheduler keeps four ready windows a port and asserts in
+       simulation that no close finds them full.
+     - Bench run ``enable`` (eight rounds, window 0 closed by its 56th symbol
+       or by its deadline). Scheduler stress, scenario 1.
+   * - F2
+     - Port 0 disabled, re-enabled in the next transfer and cut by ``hresetn``
+       27 to 42 cycles later, while window 0's backward pass holds the port.
+       The reset closes a third window, which is lost. Repeated fabric resets
+       with re-enables in between add a window each.
+     - blocks a requirement
+     - Four ready windows, and after a fabric reset no port is enabled for
+       256 cycles, which software can keep whenever the reset comes.
+     - Bench run ``reset_fabric`` (eight rounds and 9,000 cycles of random
+       disables and fabric resets). Scheduler stress, scenarios 2 and 4.
+   * - F3
+     - Every port disabled every 256 cycles, as release 1.1's specification
+       allowed, with an immediate re-enable. Each port closes two windows in
+       256 cycles, which loads two engines fully. Windows waited up to 674
+       cycles for dispatch against 567, and queues overflowed.
+     - blocks a requirement
+     - At least 512 cycles between two disables of one port.
+     - Scheduler stress, scenarios 3 and 6, and its case at 256 cycles, which
+       must fail.
+   * - F4
+     - A CLEAR whose request rises while the core is in a reset of 1 to 3
+       edges is answered just after the reset and clears, but CORE_RESET
+       reaches ``hclk`` while it is pending and it gets ERROR.
+     - blocks a requirement
+     - The core returns with its acknowledge whether it answered in reset,
+       and a requested CLEAR gets ERROR exactly then. Counter reads keep
+       their responses.
+     - Bench run ``reset_handshake`` (32 trials of CLEAR against core resets
+       of 1 to 12 edges).
+   * - V1
+     - The interface described revision 1.2 with the mends and the new
+       enable rules, but the only 1.2 layout, the ECO of commit 553d970,
+       starts from release 1.1's RTL and lacks them.
+     - blocks a requirement
+     - The interface says that 1.2 is not yet made, and the plan that a
+       layout of that ECO is not to be released.
+     - The documents.
+   * - V2
+     - After the change, the meet table still gave ERROR for every core
+       access in reset, although a CLEAR taken out of reset gets OKAY, and
+       no row gave a CLEAR with CORE_RESET set at the end of its data phase.
+     - document only
+     - The meet row is limited to counter reads and refers a CLEAR to the
+       AHB-Lite table, which has a row for that case.
+     - Bench run ``reset_handshake``. The reviewer's scratch bench.
+   * - V3
+     - The latency section said that at most eight windows are ready
+       together, but one disable can close two windows of every port.
+     - document only
+     - The section gives the measured wait under the enable rules against
+       the reserve.
+     - Scheduler stress (run 84).
+   * - V4
+     - The plan said that disables 512 cycles apart close at most three
+       windows of a port in that time, which holds only on average, and a
+       disable, a re-enable and two fabric resets close five windows in
+       about 340 cycles.
+     - document only
+     - The plan states the average and argues the four entries from the
+       wait of the full window.
+     - Scheduler stress, at most three waiting windows found. No directed
+       case reaches four.
+   * - V5
+     - The interface said that counters after a CLEAR with ERROR hold the
+       counts from edge m + 4 on, which is false for an ERROR of a
+       non-word access.
+     - document only
+     - It says so of an ERROR that a core reset caused.
+     - The documents.

@@ -51,7 +51,8 @@ counts symbol spacing in ``clk`` cycles at that frequency, so a slower
 ``clk`` breaks it, and the block is not timed for a faster one. ``hclk`` runs
 at 300 MHz or slower and may have any phase or frequency relation to ``clk``.
 Both clocks must run while their resets are asserted, because every register
-resets synchronously.
+resets synchronously. Apart from that, ``hclk`` may stop and start again at
+any time, even during a transfer.
 
 Resets
 ======
@@ -91,8 +92,12 @@ After both resets, software waits until STATUS.CORE_RESET reads 0 and then
 writes PORT_ENABLE with a bit for each port in use. The core sees the enables
 two or three ``clk`` edges after the write, so the equalizer should hold a
 port's symbols back until then. A port that is disabled drains, and every
-accepted symbol still leaves at its time. Software must leave at least 256
-``clk`` cycles between two disables of one port.
+accepted symbol still leaves at its time. Software must leave at least 512
+``clk`` cycles (569 ns) between two writes that disable one port, and after
+``hresetn`` it must enable no port until 256 ``clk`` cycles (285 ns) after
+``hresetn`` rises. Both rules hold whenever a bus or watchdog reset comes,
+because they constrain only the software's own writes. A port may be
+enabled again at once after a disable.
 
 The symbol source must keep the interface's port rate and spacing rules. The
 block does not check them, and symbols beyond the rate can be lost.

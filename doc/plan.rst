@@ -254,11 +254,14 @@ symbol. A closed window's decisions cover only its written symbols.
 A falling port enable closes the port's open windows at once, in window order:
 the window that holds the port's last accepted symbol and, if that symbol is
 among its first 24, the previous window too, whose acquisition was not
-complete. The next symbol accepted after the enable rises again starts a new
-window. An early close ends the port's forward chain, so the port's next
-window starts its forward recursion from all metrics 0. A window closed by its
-deadline with more than 32 written symbols leaves the next window open, and
-that window keeps its symbols and its own deadline.
+complete. The close falls in the cycle in which the first symbol that the
+enable drops would have been written, and a window whose deadline falls in
+that cycle or earlier is closed by its deadline. The next symbol accepted
+after the enable rises again starts a new window. An early close ends the
+port's forward chain, so the port's next window starts its forward recursion
+from all metrics 0. A window closed by its deadline with more than 32
+written symbols leaves the next window open, and that window keeps its
+symbols and its own deadline.
 
 Memories and bank access
 ========================
@@ -336,6 +339,23 @@ previous forward pass has ended, and its forward metrics are ready. When
 several windows are ready in one cycle, the scheduler serves the lowest port
 number first.
 
+A falling enable closes up to two windows of a port, and a window that its
+56th symbol closed can still wait for dispatch, so three windows of a port
+can wait after a disable. A fabric reset soon after a re-enable closes one
+more. The scheduler therefore keeps four ready windows a port, in the order
+in which they closed. A fifth would need the full window to wait about 290
+cycles for dispatch, and no case of the design review or of the scheduler
+stress reached it.
+
+Between two disables at least 512 cycles apart, as the interface
+specification requires, a port accepts at most 72 symbols, so on average at
+most three of its windows close in 512 cycles. An engine of four ports then
+starts at most 12 windows in 512 cycles against the 16 that its two forward
+slots allow. With disables 256 cycles apart the two engines would be fully
+loaded, and the wait for dispatch would grow without bound. The wait after a
+fabric reset keeps the resets from closing windows faster than the disables
+do.
+
 Latency
 =======
 
@@ -358,8 +378,13 @@ total                                                           611
 ==============================================================  ======
 
 The 93 cycles between the total and L are kept in reserve. The wait row holds
-because at most eight windows can be ready together and each engine's two
-forward slots free a place every 64 cycles. The figure of the sustained run
+in steady traffic, in which at most eight windows are ready together and each
+engine's two forward slots free a place every 64 cycles. A disable can close
+two windows of every port at once, and the window with the oldest first
+symbol then waits at the head of its port's queue while the other ports of
+its engine take their turns. Under the enable rules the scheduler stress
+(run 84) measured at most 486 cycles from a window's first arrival to its
+dispatch, 16 more than the rows above allow, which the reserve covers. The figure of the sustained run
 is the least SLACK_MIN, which measures what is left of the reserve.
 
 The equalizer reads a symbol's decision from its bank 8 cycles before the
@@ -779,15 +804,27 @@ placement. The measured counts are kept in the run records.
 Revisions
 =========
 
+Release 1.1.1 mends two faults of release 1.1 and keeps its ports, registers
+and ID. The scheduler keeps four ready windows a port (see "Engines and
+scheduling"), and a CLEAR's response follows the core's own answer, as the
+interface specification's AHB-Lite behaviour gives. The interface's rules
+for disabling ports changed with it. Release 1.1.1 is a new layout of the
+whole block from the mended RTL, with release 1.1's flow.
+
 Revision 1.2 adds the COLLIDED register and CLEAR bit 11 and changes the ID,
 as the interface specification's Revisions section gives. Nothing else of
-the function changes. It is made as a functional ECO on release 1.1's
+the function changes. It was made as a functional ECO on release 1.1's
 routed layout, so that release 1.1's cells keep their places and only the
-nets that the change touches are routed again.
+nets that the change touches are routed again. The ECO's patch and scripts
+stay in ``eco/`` and run from commit 553d970, whose RTL is release 1.1's.
+They are not part of this commit's build, because the mended RTL is no
+longer the ECO's start. A layout made by that ECO lacks the mends of release
+1.1.1 and is not to be released, so revision 1.2 is to be made again from
+release 1.1.1. The steps below describe the ECO as it ran at 553d970.
 
-Release 1.1's RTL, bench, vectors, model and flow stay in ``rtl/``,
-``tb/``, ``tests/``, ``model/`` and ``flow/``, and make still builds release
-1.1's layout from them. The change is ``eco/collided.patch``. make copies
+At that commit, release 1.1's RTL, bench, vectors, model and flow stay in
+``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``flow/``, and make still
+builds release 1.1's layout from them. The change is ``eco/collided.patch``. make copies
 those folders into ``build/racer_tcd_eco1/source``, applies the patch to the
 copy, and synthesizes the copy with release 1.1's synthesis script and
 settings. The ECO's sign-off configuration, ``signoff/racer_tcd_eco1.toml``,

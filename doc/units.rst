@@ -197,7 +197,7 @@ The first store read follows the last store write by two cycles. Passes of one
 lane alternate between the engine's two backward units, and the store window
 of a pass is fixed by its unit and parity. A lane and a forward slot are each
 reserved for 64 cycles, and a port for 116 cycles from the dispatch of its
-backward pass. The scheduler holds at most two closed windows of a port that
+backward pass. The scheduler holds up to four closed windows of a port that
 wait for dispatch.
 
 The equalizer keeps the arrival times of each port's next three symbols,
