@@ -94,8 +94,20 @@ HCLK_HALF_PS = 1667
 EDGE_MARGIN_PS = 2
 
 # software rules on PORT_ENABLE, in clk cycles
-DISABLE_SPACING = 256
+DISABLE_SPACING = 512
 ENABLE_AFTER_FABRIC_RESET = 256
+
+# The bench releases hresetn at power-on so that it is first sampled high at
+# the fourth hclk rise, which counts as the end of a fabric reset. Each run
+# therefore enables its ports from FIRST_ENABLE on and starts its traffic at
+# FIRST_TRAFFIC.
+POWER_ON_HIGH_PS = HCLK_FIRST_PS + 3 * HCLK_PERIOD_PS
+FIRST_ENABLE = 270
+FIRST_TRAFFIC = 320
+
+# PORT_ENABLE values that the register checks of the ahb run write in turn
+# before they restore the register, which disable no port twice
+PROTOCOL_ENABLES = (0xA5, 0x3C, 0x16)
 
 # clk edges around the first edge at which the core may see an enable change
 # within which a symbol of that port may be accepted or dropped
@@ -140,6 +152,47 @@ def core_edge(time):
     return first + 1
 
 
+def enable_events(op):
+    """The changes of PORT_ENABLE that the bench makes for a control op, as
+    (value, earliest, latest), the value being None for a fabric reset. The
+    times in ps are those of a write's data phase end, or of the first hclk
+    rise at which hresetn is sampled high again. A timed access starts at the
+    hclk fall that access_fall gives. An untimed one starts at the first fall
+    after its op's clk edge, or up to 8 cycles later, as far as the bench lets
+    an access run late."""
+    cycle = op["cycle"]
+    kind = op["op"]
+
+    def untimed(rise, last=cycle):
+        # rise 1 is the first hclk rise after the starting fall
+        return (clk_edge_time(cycle) + HCLK_HALF_PS + (rise - 1) * HCLK_PERIOD_PS,
+                clk_edge_time(last + 9) + HCLK_HALF_PS + rise * HCLK_PERIOD_PS)
+
+    def timed(rise):
+        time = hclk_rise_time(access_fall(cycle) + rise)
+        return time, time
+
+    if kind == OP_WRITE and op["address"] == PORT_ENABLE and op["response"] == OKAY:
+        return [(op["data"] & 0xFF,) + untimed(2)]
+    if kind == OP_PROTOCOL:
+        values = [op["low"] >> 8 * order & 0xFF for order in range(len(PROTOCOL_ENABLES))] + [op["data"] & 0xFF]
+        return [(value,) + untimed(2, cycle + PROTOCOL_CYCLES) for value in values]
+    if kind == OP_ENABLE:
+        values = [op["data"], op["low"]][:op["aux"]]
+        return [(value & 0xFF,) + timed(2 + order) for order, value in enumerate(values)]
+    if kind == OP_FABRIC_RESET:
+        return [(None,) + timed(2 + op["aux"])]
+    if kind == OP_FABRIC_RESET_AT:
+        return [(None,) + timed(1 + op["aux"])]
+    if kind == OP_FABRIC_RESET_IN_ACCESS:
+        edge, again = op["aux"] & 0xFF, op["aux"] >> 8
+        events = [(None,) + untimed(edge + 2)]
+        if again:
+            events.append((None,) + untimed(edge + again + 3))
+        return events
+    return []
+
+
 class Scenario:
     def __init__(self, name, seed, noise, outliers=0.0):
         self.name = name
@@ -157,7 +210,7 @@ class Scenario:
         self.timed_changes = []
         self.register = 0
         self.disabled_at = [None] * model.PORTS
-        self.fabric_high = None
+        self.fabric_high = POWER_ON_HIGH_PS
         self.locked = None
         self.core_reset(0, 20)
 
@@ -184,13 +237,23 @@ class Scenario:
         op["cycle"] = cycle
         self.control.append(op)
 
+        # the register as placed so far, with the latest times of each port's last disable and of hresetn rising
+        for value, _, latest in enable_events(op):
+            if value is None:
+                self.register = 0
+                self.fabric_high = latest
+                continue
+            for port in range(model.PORTS):
+                if (self.register >> port) & 1 and not (value >> port) & 1:
+                    self.disabled_at[port] = latest
+            self.register = value
+
     def write(self, cycle, address, data, response=OKAY):
         core = address in (CLEAR,) or SYMBOLS <= address <= SLACK_MIN
         self.ahb(cycle, CORE_ACCESS_CYCLES if core else FABRIC_ACCESS_CYCLES,
                  dict(op=OP_WRITE, address=address, data=data, response=response))
         if address == PORT_ENABLE and response == OKAY:
             self.enable_changes.append((cycle, cycle + 16, data))
-            self.register = data
         if address == CLEAR and response == OKAY:
             self.clears.append((cycle, data))
 
@@ -226,7 +289,6 @@ class Scenario:
         self.ahb(cycle, RESET_IN_ACCESS_CYCLES, dict(op=OP_FABRIC_RESET_IN_ACCESS, address=address, aux=edge | again << 8,
                                                       data=first << 16 | second, counter=address))
         self.enable_changes.append((cycle, cycle + RESET_IN_ACCESS_CYCLES, 0))
-        self.register = 0
 
     def lock_hclk(self, cycle):
         self.ahb(cycle, FABRIC_ACCESS_CYCLES, dict(op=OP_LOCK_HCLK))
@@ -235,18 +297,26 @@ class Scenario:
     def after_core_reset(self, release):
         self.ahb(release, AFTER_RESET_CYCLES, dict(op=OP_AFTER_CORE_RESET, address=DROPPED, mask=0xFFFFFFFF, low=0, high=0))
 
-    def fabric_reset(self, cycle, low_cycles, restore):
-        length = int(3.4 * (low_cycles + 6)) + 8
-        self.ahb(cycle, length, dict(op=OP_FABRIC_RESET, aux=low_cycles, data=restore, address=PORT_ENABLE))
+    def fabric_reset(self, cycle, low_cycles, clear):
+        """hresetn low for low_cycles hclk edges from the second hclk fall of
+        an access planned for cycle or a little later, while a PORT_ENABLE
+        write of 0xFF is held on the bus. The first transfer after it is a
+        CLEAR of the counters in clear, followed by reads of PORT_ENABLE and
+        STATUS. Returns the end of the access."""
+        cycle = self.timed_cycle(0, (2, 2 + low_cycles), cycle)
+        high = hclk_rise_time(access_fall(cycle) + 2 + low_cycles)
+        length = int(3.4 * (low_cycles + 14)) + 8
+        self.ahb(cycle, length, dict(op=OP_FABRIC_RESET, aux=low_cycles, data=clear, high=core_edge(high)))
         self.enable_changes.append((cycle, cycle + 8, 0))
-        self.enable_changes.append((cycle, cycle + length, restore))
-        self.register = restore
+
+        # the CLEAR acts within 8 hclk cycles of its address phase
+        self.clears.append((core_edge(high) + 12, clear))
         return cycle + length
 
     def protocol(self, cycle, restore):
-        self.ahb(cycle, PROTOCOL_CYCLES, dict(op=OP_PROTOCOL, data=restore))
+        values = sum(value << 8 * order for order, value in enumerate(PROTOCOL_ENABLES))
+        self.ahb(cycle, PROTOCOL_CYCLES, dict(op=OP_PROTOCOL, data=restore, low=values))
         self.enable_changes.append((cycle, cycle + PROTOCOL_CYCLES, restore))
-        self.register = restore
 
     # timed accesses, whose hclk edges the bench checks
 
@@ -264,21 +334,6 @@ class Scenario:
                 return cycle
             cycle += 1
 
-    def keep_enable_rules(self, time, value):
-        for port in range(model.PORTS):
-            was = (self.register >> port) & 1
-            now = (value >> port) & 1
-            if was and not now:
-                if self.disabled_at[port] is not None and time - self.disabled_at[port] < DISABLE_SPACING * CLK_PERIOD_PS:
-                    raise AssertionError("%s: port %d disabled again %.1f cycles after its last disable"
-                                         % (self.name, port, (time - self.disabled_at[port]) / CLK_PERIOD_PS))
-                self.disabled_at[port] = time
-            if now and not was and self.fabric_high is not None \
-                    and time - self.fabric_high < ENABLE_AFTER_FABRIC_RESET * CLK_PERIOD_PS:
-                raise AssertionError("%s: port %d enabled %.1f cycles after hresetn rose"
-                                     % (self.name, port, (time - self.fabric_high) / CLK_PERIOD_PS))
-        self.register = value
-
     def enable_write(self, cycle, first, second=None):
         """PORT_ENABLE written at an access whose hclk edges are known, and
         with second, written again in the next transfer. Returns the data
@@ -291,7 +346,6 @@ class Scenario:
         edges = []
         for order, value in enumerate(values):
             end = hclk_rise_time(index + 2 + order)
-            self.keep_enable_rules(end, value)
             edges.append(core_edge(end))
             self.timed_changes.append((edges[-1], value))
         self.ahb(cycle, FABRIC_ACCESS_CYCLES + 4, dict(op=OP_ENABLE, data=first, aux=len(values), low=second or 0,
@@ -307,7 +361,7 @@ class Scenario:
                 now = (value >> port) & 1
                 if was and not now and self.disabled_at[port] is not None:
                     earliest = max(earliest, self.disabled_at[port] + DISABLE_SPACING * CLK_PERIOD_PS - order * HCLK_PERIOD_PS)
-                if now and not was and self.fabric_high is not None:
+                if now and not was:
                     earliest = max(earliest, self.fabric_high + ENABLE_AFTER_FABRIC_RESET * CLK_PERIOD_PS - order * HCLK_PERIOD_PS)
         rises = (2,) if second is None else (2, 3)
         cycle = self.timed_cycle(earliest, rises, max(not_before, self.ahb_free))
@@ -323,8 +377,6 @@ class Scenario:
         fall = hclk_rise_time(index + 1)
         edge = core_edge(fall)
         self.timed_changes.append((edge, 0))
-        self.register = 0
-        self.fabric_high = hclk_rise_time(index + 1 + low_cycles)
         self.ahb(cycle, int(3.4 * (low_cycles + 3)) + 8, dict(op=OP_FABRIC_RESET_AT, aux=low_cycles, high=edge))
         return fall, edge
 
@@ -343,6 +395,40 @@ class Scenario:
     def end(self, cycle):
         self.end_cycle = cycle
         self.control.append(dict(op=OP_END, cycle=cycle))
+
+    # software rules
+
+    def check_enable_rules(self):
+        """Fails when the PORT_ENABLE writes and fabric resets, power-on
+        included, break the rules for software in the interface
+        specification, section "Symbol lanes". A write or reset whose time
+        is known only within bounds is taken at the bound that is worse for
+        the rule."""
+        register = 0
+        disabled = [None] * model.PORTS
+        high = POWER_ON_HIGH_PS
+        for op in sorted(self.control, key=lambda op: op["cycle"]):
+            for value, earliest, latest in enable_events(op):
+                if value is None:
+                    register = 0
+                    high = latest
+                    continue
+                for port in range(model.PORTS):
+                    was = (register >> port) & 1
+                    now = (value >> port) & 1
+                    if was and not now:
+                        apart = None if disabled[port] is None else (earliest - disabled[port]) / CLK_PERIOD_PS
+                        if apart is not None and apart < DISABLE_SPACING:
+                            raise AssertionError("%s: the PORT_ENABLE write of cycle %d disables port %d %.1f cycles after "
+                                                 "the write that last disabled it, not %d"
+                                                 % (self.name, op["cycle"], port, apart, DISABLE_SPACING))
+                        disabled[port] = latest
+                    apart = (earliest - high) / CLK_PERIOD_PS
+                    if now and not was and apart < ENABLE_AFTER_FABRIC_RESET:
+                        raise AssertionError("%s: the PORT_ENABLE write of cycle %d enables port %d %.1f cycles after "
+                                             "hresetn was sampled high, not %d"
+                                             % (self.name, op["cycle"], port, apart, ENABLE_AFTER_FABRIC_RESET))
+                register = value
 
     # placement on the two lanes
 
@@ -647,6 +733,7 @@ class Scenario:
         return stream
 
     def build(self, finish=None):
+        self.check_enable_rules()
         self.place()
         self.classify()
         events = self.port_events()
@@ -753,12 +840,12 @@ def last_due(scenario):
 
 def workload():
     scenario = Scenario("workload", 1, 8.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
     last = 0
-    for port, start in enumerate(random_phases(scenario, 80)):
+    for port, start in enumerate(random_phases(scenario, FIRST_TRAFFIC)):
         last = max(last, scenario.stream(port, start, 2000)[-1])
     for port in range(model.PORTS):
-        scenario.read_counter(1500 + CORE_ACCESS_CYCLES * port, SYMBOLS + 4 * port)
+        scenario.read_counter(FIRST_TRAFFIC + 1420 + CORE_ACCESS_CYCLES * port, SYMBOLS + 4 * port)
     cycle = final_reads(scenario, last + model.LATENCY + 20)
     scenario.slack_figure(cycle)
     scenario.end(cycle + CORE_ACCESS_CYCLES)
@@ -767,8 +854,8 @@ def workload():
 
 def aligned():
     scenario = Scenario("aligned", 2, 10.0, outliers=0.02)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    start = 80 + scenario.rng.random() * SYMBOL_PERIOD
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    start = FIRST_TRAFFIC + scenario.rng.random() * SYMBOL_PERIOD
     order = [(0, 1), (2, 4), (3, 5), (6, 7)]
     rounds = 200
     for index in range(rounds):
@@ -791,16 +878,17 @@ def aligned():
 
 def reset_core():
     scenario = Scenario("reset_core", 3, 9.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    phases = random_phases(scenario, 80)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    phases = random_phases(scenario, FIRST_TRAFFIC)
     for port, start in enumerate(phases):
-        scenario.stream(port, start, int((1100 - start) / SYMBOL_PERIOD))
+        scenario.stream(port, start, int((FIRST_TRAFFIC + 1020 - start) / SYMBOL_PERIOD))
 
     # one symbol due at n + 4 and one at n + 5
     cycles = {}
     for cycle, port, _, _ in scenario.requests:
         cycles.setdefault(cycle, []).append(port)
-    edge = next(cycle for cycle in range(380, 460) if cycle in cycles and cycle + 1 in cycles)
+    edge = next(cycle for cycle in range(FIRST_TRAFFIC + 300, FIRST_TRAFFIC + 380)
+                if cycle in cycles and cycle + 1 in cycles)
     for cycle in (edge, edge + 1):
         ports = cycles[cycle]
         scenario.requests = [request for request in scenario.requests if request[0] != cycle]
@@ -864,13 +952,14 @@ def reset_sweep():
     # each reset one port sends a symbol alone, whose window then steps over
     # slots written before the reset.
     scenario = Scenario("reset_sweep", 13, 9.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
     last = 0
-    for port, start in enumerate(random_phases(scenario, 80)):
+    for port, start in enumerate(random_phases(scenario, FIRST_TRAFFIC)):
         last = max(last, scenario.stream(port, start, 2000)[-1])
     lengths = (1, 2, 3, 5, 8, 13, 21, 34, 55, 89)
     for index in range(14):
-        release = scenario.core_reset(900 + 1000 * index + scenario.rng.randrange(300), lengths[index % len(lengths)])
+        reset = FIRST_TRAFFIC + 820 + 1000 * index + scenario.rng.randrange(300)
+        release = scenario.core_reset(reset, lengths[index % len(lengths)])
         alone = index % model.PORTS
         scenario.requests = [request for request in scenario.requests
                              if request[1] != alone or not release - 10 <= request[0] < release + 520]
@@ -896,8 +985,8 @@ def reset_sweep():
 
 def reset_handshake():
     scenario = Scenario("reset_handshake", 4, 0.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    cycle = 80
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    cycle = FIRST_TRAFFIC
     iteration = 0
     for offset in range(-4, 28):
         for write in ((False, True) if offset % 3 == 0 else (False,)):
@@ -983,13 +1072,21 @@ def last_symbol(scenario):
 
 def reset_fabric():
     scenario = Scenario("reset_fabric", 5, 9.5)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    fabric = 800
-    for port, start in enumerate(random_phases(scenario, 80)):
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    fabric = FIRST_TRAFFIC + 720
+    for port, start in enumerate(random_phases(scenario, FIRST_TRAFFIC)):
         scenario.stream(port, start, int((fabric - GUARD - 4 - start) / SYMBOL_PERIOD))
-    resume = scenario.fabric_reset(fabric, 6, 0xFF) + GUARD + 30
-    scenario.read(resume, STATUS, 0)
-    scenario.read_counter(resume + FABRIC_ACCESS_CYCLES, SYMBOLS + 4 * 3)
+
+    # No port may be enabled yet in the first cycle after hresetn, so the
+    # transfer there is a CLEAR of port 5's count, which the read after it
+    # shows. The ports are enabled again at the first edge that the rules
+    # allow.
+    cycle = scenario.fabric_reset(fabric, 6, 1 << 5) + GUARD
+    scenario.read(cycle, STATUS, 0)
+    scenario.read_counter(cycle + FABRIC_ACCESS_CYCLES, SYMBOLS + 4 * 3)
+    scenario.read_counter(cycle + FABRIC_ACCESS_CYCLES + CORE_ACCESS_CYCLES, SYMBOLS + 4 * 5)
+    _, (_, (seen,)) = scenario.enable_when_allowed(scenario.ahb_free, 0xFF)
+    resume = seen + EITHER_AFTER + 1
     last = 0
     for port, start in enumerate(random_phases(scenario, resume)):
         last = max(last, scenario.stream(port, start, 80 + 3 * port)[-1])
@@ -1074,10 +1171,11 @@ def reenable_reset_rounds(scenario, cycle):
 def random_enable_traffic(scenario, cycle, length=9000):
     """Eight ports at the full rate while PORT_ENABLE is written and hresetn
     pulled low at random, as often as the rules for software allow. A port is
-    disabled again 256 cycles after its last disable, ports are enabled again
-    in the next transfer, hresetn often falls soon after that, and ports are
-    enabled 256 cycles after hresetn rose. Most disables are timed a few
-    symbols into a window of one of the ports, where the fall also closes
+    often disabled again at the first hclk edge 512 cycles after its last
+    disable, ports are mostly enabled again in the next transfer, hresetn
+    often falls 20 to 45 cycles after that, and ports are enabled at the first
+    hclk edge 256 cycles after hresetn rose. Most other disables are timed a
+    few symbols into a window of one of the ports, where the fall also closes
     the window before it. Each port pauses around its own enable changes, so
     that none of its symbols is open."""
     rng = scenario.rng
@@ -1115,16 +1213,23 @@ def random_enable_traffic(scenario, cycle, length=9000):
         spans = [span for span in pauses()[port] if span[1] >= rise]
         return [ideal for ideal in streams[port] if ideal > rise + EITHER_AFTER and not paused(spans, ideal)]
 
+    def after_limit(end, limit):
+        return limit is not None and end - limit < HCLK_PERIOD_PS
+
+    # disables at the first edge that the rules allow, fabric resets soon after a re-enable, and enables likewise
+    at_limit = [0, 0, 0]
     again = 0
     while cycle < stop - 300:
         enabled = scenario.register
         action = rng.random()
         if enabled == 0 or action < 0.15:
-            scenario.enable_when_allowed(cycle, enabled | rng.randrange(1, 256))
-            again = 0
+            # mostly with the ports disabled last, so that they can be disabled again at their limit
+            added = (again if rng.random() < 0.7 else 0) | rng.randrange(1, 256)
+            _, (end, _) = scenario.enable_when_allowed(cycle, enabled | added)
+            at_limit[2] += after_limit(end, scenario.fabric_high + ENABLE_AFTER_FABRIC_RESET * CLK_PERIOD_PS)
         elif action < 0.85:
             # Ports disabled last time are mostly disabled again as soon as
-            # their 256 cycles have passed. Otherwise the fall mostly comes a
+            # their 512 cycles have passed. Otherwise the fall mostly comes a
             # few symbols into a window of one port, while the window before
             # it is open and the full one before that still holds the port
             # with its backward pass.
@@ -1143,19 +1248,29 @@ def random_enable_traffic(scenario, cycle, length=9000):
                     if clk_edge_time(symbols[index] + 6) >= allowed:
                         earliest = clk_edge_time(symbols[index] + 6) + 1
                         break
-            if rng.random() < 0.8:
+            limits = [scenario.disabled_at[port] + DISABLE_SPACING * CLK_PERIOD_PS for port in range(model.PORTS)
+                      if (dropped >> port) & 1 and scenario.disabled_at[port] is not None]
+            reenabled = rng.random() < 0.8
+            if reenabled:
                 _, (end, _) = scenario.enable_when_allowed(cycle, enabled & ~dropped, enabled, earliest=earliest)
             else:
                 _, (end, _) = scenario.enable_when_allowed(cycle, enabled & ~dropped, earliest=earliest)
+            at_limit[0] += after_limit(end, max(limits, default=None))
             again = dropped
             if rng.random() < 0.6:
                 earliest = end + rng.randrange(20, 46) * CLK_PERIOD_PS
                 scenario.fabric_reset_at(scenario.timed_cycle(earliest, (1,), scenario.ahb_free), rng.choice((1, 2, 3)))
+                at_limit[1] += reenabled
         else:
             earliest = clk_edge_time(cycle + rng.randrange(300))
             scenario.fabric_reset_at(scenario.timed_cycle(earliest, (1,), scenario.ahb_free), rng.choice((1, 2, 3)))
         cycle = scenario.ahb_free + (0 if rng.random() < 0.5 else rng.randrange(150))
     scenario.fabric_reset_at(scenario.timed_cycle(0, (1,), max(cycle, stop - 100)))
+    print("  %s: %d disables at the %d-cycle limit, %d fabric resets 20 to 45 cycles after a re-enable and %d enables "
+          "at the %d-cycle limit after hresetn" % (scenario.name, at_limit[0], DISABLE_SPACING, at_limit[1], at_limit[2],
+                                                  ENABLE_AFTER_FABRIC_RESET))
+    if min(at_limit) < 4:
+        raise AssertionError("%s: too few changes at the limits of the rules in the random part" % scenario.name)
 
     spans = pauses()
     scenario.requests[first_request:] = [request for request in scenario.requests[first_request:]
@@ -1165,9 +1280,9 @@ def random_enable_traffic(scenario, cycle, length=9000):
 
 def enable():
     scenario = Scenario("enable", 6, 10.5)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    phases = random_phases(scenario, 80)
-    stop = 1700
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    phases = random_phases(scenario, FIRST_TRAFFIC)
+    stop = FIRST_TRAFFIC + 1620
 
     def disable_after(port, symbols):
         # the enable falls once the port's last symbol is safely written
@@ -1190,7 +1305,7 @@ def enable():
     # port 6 is disabled at symbol 20 of its window and stays silent
     off6 = disable_after(6, 32 * 5 + 21)
     # port 5 stops while enabled
-    scenario.stream(5, phases[5], int((1333 - phases[5]) / SYMBOL_PERIOD))
+    scenario.stream(5, phases[5], int((FIRST_TRAFFIC + 1253 - phases[5]) / SYMBOL_PERIOD))
     for port in (0, 2, 4, 7):
         scenario.stream(port, phases[port], int((stop - phases[port]) / SYMBOL_PERIOD))
 
@@ -1269,10 +1384,10 @@ def overlap():
     # earlier window's forward pass, on the port's other bank. Shifting the traffic by one cycle
     # in each round moves the dispatches through the four frame phases.
     scenario = Scenario("overlap", 14, 10.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
     rounds = [((0, 1, 2), shift) for shift in range(4)] + [((3, 4, 5), shift) for shift in (0, 1)] \
         + [((6, 7), shift) for shift in (2, 3)]
-    begin = 80
+    begin = FIRST_TRAFFIC
     for ports, shift in rounds:
         last = 0
         for order, port in enumerate(ports):
@@ -1298,8 +1413,8 @@ def enable_finish(scenario):
 
 def deadline():
     scenario = Scenario("deadline", 8, 10.0)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    phases = random_phases(scenario, 80)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    phases = random_phases(scenario, FIRST_TRAFFIC)
 
     def paced(port, start, count, gaps):
         cycles = [int(start)]
@@ -1364,8 +1479,8 @@ def deadline_finish(scenario):
 
 def noise():
     scenario = Scenario("noise", 10, 14.0, outliers=0.02)
-    scenario.write(30, PORT_ENABLE, 0xFF)
-    phases = random_phases(scenario, 80)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
+    phases = random_phases(scenario, FIRST_TRAFFIC)
     last = 0
     for port in (1, 2, 4, 5, 6):
         last = max(last, scenario.stream(port, phases[port], 200)[-1])
@@ -1394,7 +1509,7 @@ def noise():
     for port in (2, 6):
         scenario.encoders[port] = model.Encoder(random.Random(1000 + port), 48.0)
     for index in range(6):
-        scenario.duplicate(None, 300 + 200 * index)
+        scenario.duplicate(None, FIRST_TRAFFIC + 220 + 200 * index)
     cycle = final_reads(scenario, last + model.LATENCY + 20)
     scenario.slack_figure(cycle)
     scenario.end(cycle + CORE_ACCESS_CYCLES)
@@ -1447,9 +1562,9 @@ def metric_range():
     if len(pattern_reach()) != model.STATES * 4:
         raise AssertionError("metric_range: the patterns do not bring every backward sum to 128")
     scenario.encoders = [PatternSource(port) for port in range(model.PORTS)]
-    scenario.write(30, PORT_ENABLE, 0xFF)
+    scenario.write(FIRST_ENABLE, PORT_ENABLE, 0xFF)
     last = 0
-    for port, start in enumerate(random_phases(scenario, 80)):
+    for port, start in enumerate(random_phases(scenario, FIRST_TRAFFIC)):
         last = max(last, scenario.stream(port, start, PATTERN_SYMBOLS * len(METRIC_PATTERNS))[-1])
     cycle = final_reads(scenario, last + model.LATENCY + 20)
     scenario.slack_figure(cycle)
@@ -1459,8 +1574,8 @@ def metric_range():
 
 def ahb():
     scenario = Scenario("ahb", 9, 8.0)
-    scenario.protocol(30, 0x00)
-    start = 30 + PROTOCOL_CYCLES + 20
+    scenario.protocol(FIRST_ENABLE, 0x00)
+    start = FIRST_ENABLE + PROTOCOL_CYCLES + 20
     scenario.write(start, PORT_ENABLE, 0x11)
     last = 0
     for port in (0, 4):

@@ -89,11 +89,11 @@ names = ["ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", 
 reason = "The slave treats sequential and non-sequential transfers alike, so HTRANS[0] is not read. The widest writable register is CLEAR, whose bits end at 10."
 
 # The activity is taken from the steady eight-port part of the workload run,
-# after the first decisions (edge 784) and before the last symbol (edge 14479).
+# after the first decisions (edge 1024) and before the last symbol (edge 14719).
 [power]
 workload = "test=workload"
-from_ns = 1000
-to_ns = 16000
+from_ns = 1300
+to_ns = 16300
 
 # The chip feeds the block from its grid on the Pad layer, whose straps cross
 # the block every 25 um for each net, VDD from 6.25 um and VSS from 18.75 um
