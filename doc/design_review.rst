@@ -617,10 +617,13 @@ its own settings, and modelled the dispatch rules apart from the RTL.
        disable, a re-enable and two fabric resets close five windows in
        about 340 cycles.
      - document only
-     - The plan states the average and argues the four entries from the
-       wait of the full window.
-     - Scheduler stress, at most three waiting windows found. No directed
-       case reaches four.
+     - The plan states the average, and the case of four waiting windows:
+       a full window that waits, two closed by a disable and one by a fabric
+       reset after a re-enable.
+     - Scheduler stress, scenario 7, which reaches four waiting windows at
+       two engines when another port of the engine was disabled shortly
+       before, and fails with three entries in a scratch copy of the
+       scheduler.
    * - V5
      - The interface said that counters after a CLEAR with ERROR hold the
        counts from edge m + 4 on, which is false for an ERROR of a

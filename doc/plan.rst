@@ -343,9 +343,11 @@ A falling enable closes up to two windows of a port, and a window that its
 56th symbol closed can still wait for dispatch, so three windows of a port
 can wait after a disable. A fabric reset soon after a re-enable closes one
 more. The scheduler therefore keeps four ready windows a port, in the order
-in which they closed. A fifth would need the full window to wait about 290
-cycles for dispatch, and no case of the design review or of the scheduler
-stress reached it.
+in which they closed. With two engines, four are reached when another port
+of the same engine was disabled shortly before, so that its windows hold the
+engine's slots while the full window waits. A fifth would need the full
+window to wait about 290 cycles for dispatch, and no case of the design
+review or of the scheduler stress reached it.
 
 Between two disables at least 512 cycles apart, as the interface
 specification requires, a port accepts at most 72 symbols, so on average at

@@ -19,8 +19,9 @@ fi
 require_files "${rtl[@]}" "${macro_models[@]}" "$cells" "$bench" || exit 2
 
 # cases: name, engines, expected verdict, plusargs
-# Two engines are fully loaded by disables 256 cycles apart, so the last case
-# must fail, which shows that the checks can fail.
+# A pass4 case must also bring some port to four ready windows. Two engines
+# are fully loaded by disables 256 cycles apart, so the last case must fail,
+# which shows that the checks can fail.
 cases=(
     "engines2-scenario3 2 pass +scenario=3 +variants=20 +length=1000000"
     "engines2-scenario4 2 pass +scenario=4 +variants=20 +length=1000000 +seed=3"
@@ -32,6 +33,7 @@ cases=(
     "engines2-scenario6-seed2 2 pass +scenario=6 +length=5000000 +seed=2"
     "engines2-scenario6-seed3 2 pass +scenario=6 +length=5000000 +seed=3"
     "engines2-scenario6-seed4 2 pass +scenario=6 +length=5000000 +seed=4"
+    "engines2-scenario7 2 pass4 +scenario=7 +variants=13056"
     "engines2-scenario1 2 pass +scenario=1 +variants=96"
     "engines2-scenario2 2 pass +scenario=2 +length=1000"
     "engines3-scenario1 3 pass +scenario=1 +variants=96"
@@ -40,6 +42,7 @@ cases=(
     "engines3-scenario4 3 pass +scenario=4 +variants=10 +length=200000 +seed=3"
     "engines3-scenario5 3 pass +scenario=5 +length=2000000 +seed=1"
     "engines3-scenario6 3 pass +scenario=6 +length=2000000 +seed=1"
+    "engines3-scenario7 3 pass +scenario=7 +variants=5760"
     "engines4-scenario1 4 pass +scenario=1 +variants=96"
     "engines4-scenario2 4 pass +scenario=2 +length=400"
     "engines4-scenario3 4 pass +scenario=3 +variants=10 +length=200000"
@@ -88,7 +91,7 @@ field() {
 }
 
 keys=(engines disable_period cycles dispatches budget max_d_a0 over_budget lost_events lost_symbols tail_lost
-    mismatches bad_counts stimulus_rule_violations model_errors)
+    mismatches bad_counts stimulus_rule_violations model_errors occupancy4_runs)
 passed=0
 failed=0
 for entry in "${cases[@]}"; do
@@ -137,10 +140,16 @@ for entry in "${cases[@]}"; do
         fi
     fi
 
-    if [ -z "$reason" ] && [ "$expected" = pass ] && [ ${#faults[@]} -gt 0 ]; then
+    # four ready windows
+    occupancy=$(field "$summary" max_occupancy)
+    if [ -z "$reason" ] && [ "$expected" = pass4 ] && ! [[ $occupancy =~ 4 ]]; then
+        faults+=("no port at occupancy 4, max_occupancy $occupancy")
+    fi
+
+    if [ -z "$reason" ] && [ "$expected" != fail ] && [ ${#faults[@]} -gt 0 ]; then
         reason="${faults[*]}"
     elif [ -z "$reason" ] && [ "$expected" = fail ] && [ ${#faults[@]} -eq 0 ]; then
-        reason="expected failure not seen, max_d_a0 ${value[max_d_a0]} occupancy $(field "$summary" max_occupancy)"
+        reason="expected failure not seen, max_d_a0 ${value[max_d_a0]} occupancy $occupancy"
     fi
 
     if [ -n "$reason" ]; then
@@ -151,8 +160,10 @@ for entry in "${cases[@]}"; do
         printf 'PASS %-30s %6.1f s  expected failure seen: %s\n' "$name" "$seconds" "${faults[*]}"
     else
         passed=$((passed + 1))
-        printf 'PASS %-30s %6.1f s  cycles %s windows %s max_d_a0 %s occupancy %s\n' "$name" "$seconds" \
-            "${value[cycles]}" "${value[dispatches]}" "${value[max_d_a0]}" "$(field "$summary" max_occupancy)"
+        printf 'PASS %-30s %6.1f s  cycles %s windows %s max_d_a0 %s occupancy %s' "$name" "$seconds" \
+            "${value[cycles]}" "${value[dispatches]}" "${value[max_d_a0]}" "$occupancy"
+        [ "$expected" = pass4 ] && printf ', 4 in %s of %s runs' "${value[occupancy4_runs]}" "$(field "$summary" runs)"
+        printf '\n'
     fi
     unset value
 done

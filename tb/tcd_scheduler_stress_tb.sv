@@ -240,6 +240,20 @@ module tcd_scheduler_stress_tb;
   bit     common_schedule;
   longint common_fall;
   longint port_fall [8];
+  int     lane_rank [8];
+
+  // four ready windows of one port
+  int     target;
+  int     rival;
+  int     rival_lead;
+  longint rival_fall;
+  longint window_first;
+  int     fall_offset;
+  int     rise_delay;
+  int     symbol_wait;
+  int     fabric_offset;
+  longint target_fall;
+  longint target_rise;
 
   // checks of one run
   longint arrival [8][HISTORY];
@@ -276,6 +290,7 @@ module tcd_scheduler_stress_tb;
   longint total_max_latency_early;
   string  total_worst;
   int     total_max_occupancy [8];
+  longint occupancy4_runs;
   longint total_rule_violations;
   longint total_skipped;
   longint total_model_errors;
@@ -362,7 +377,7 @@ module tcd_scheduler_stress_tb;
         if (nominal_time <= cycle + 3) begin
           pending[port] = 1'b1;
           due[port] = nominal_time + 3;
-          tie_rank[port] = random_ties ? int'(random_word() % 1024) : port;
+          tie_rank[port] = random_ties ? int'(random_word() % 1024) : lane_rank[port];
           eligible[port] = cycle >= nominal_time;
           wanted[port] = cycle >= nominal_time + extra_wait[port];
         end
@@ -493,6 +508,7 @@ module tcd_scheduler_stress_tb;
       next_decided[port] = 0;
       max_occupancy[port] = 0;
       port_fall[port] = -1;
+      lane_rank[port] = port;
     end
     random_ties = 1'b0;
     pauses = 1'b0;
@@ -572,6 +588,53 @@ module tcd_scheduler_stress_tb;
         end
         next_fall = nominal(0, 4) + random_range(2, disable_period + 1);
         run_end = run_length;
+      end
+
+      // The target, the last port of its engine, closes window 0 full and then closes three more
+      // by a disable, a re-enable and a fabric reset. With aligned ports alone the full window is
+      // dispatched a few cycles before the fabric reset can close the fourth, so another port of
+      // the engine may be disabled shortly before, and the second window that it closes then
+      // takes an engine slot ahead of the target.
+      7: begin
+        int choice;
+        int contention;
+        int rivals [$];
+
+        // sweep digits, the fastest first
+        choice = variant;
+        fall_offset = choice % 4;
+        choice /= 4;
+        rise_delay = 3 + choice % 4;
+        choice /= 4;
+        symbol_wait = choice % 4;
+        choice /= 4;
+        fabric_offset = choice % 3;
+        choice /= 3;
+        target = 7 - choice % ENGINES;
+        choice /= ENGINES;
+        for (int port = 0; port < target; port++)
+          if (port % ENGINES == target % ENGINES)
+            rivals.push_back(port);
+
+        // no rival, or one disabled 45 to 55 cycles before the full windows close
+        contention = choice % 34;
+        rival = contention == 0 ? -1 : rivals[(contention - 1) % 3 % rivals.size()];
+        rival_lead = contention == 0 ? 0 : 45 + (contention - 1) / 3;
+        aligned_base = 24 + random_range(0, 3);
+        window_first = 4;
+        for (int port = 0; port < 8; port++) begin
+          source_on[port] = 1'b1;
+          base[port] = aligned_base;
+          rise_at[port] = nominal(port, window_first) - 2;
+          lane_rank[port] = 2 * port;
+        end
+
+        // the target's full window closes 3 cycles late, the last in the lanes
+        lane_rank[target] = 100;
+        target_fall = -1;
+        target_rise = -1;
+        rival_fall = rival < 0 ? -1 : nominal(rival, window_first + 55) - rival_lead;
+        run_end = -1;
       end
 
       // random phases and lane waits, per-port or common disables
@@ -680,6 +743,39 @@ module tcd_scheduler_stress_tb;
             rise_at[port] = rise;
           while (next_fall <= rise)
             next_fall += disable_period;
+        end
+        software_rise = apply_enables();
+      end
+
+      7: begin
+        if (cycle == rival_fall)
+          software_fall(rival, 3);
+
+        // The target's disable is counted from the send of the window's 65th symbol, which opens
+        // its newer window. From the disable on, the target takes the place in the lanes that sends
+        // its symbols symbol_wait cycles after their nominal time.
+        if (target_fall < 0 && sent_count[target] > window_first + 64)
+          target_fall = sent_cycle[target][(window_first + 64) % 128] + 2 + fall_offset;
+        if (cycle == target_fall) begin
+          int others;
+          software_fall(target, rise_delay);
+          target_rise = cycle + rise_delay;
+          others = 0;
+          for (int port = 0; port < 8; port++)
+            if (port != target) begin
+              if (others == 2 * symbol_wait)
+                lane_rank[target] = 2 * port - 1;
+              others++;
+            end
+        end
+
+        // fabric reset after the first symbol sent into the re-enable
+        if (target_rise >= 0 && round_fabric < 0
+            && sent_cycle[target][(sent_count[target] - 1) % 128] >= target_rise - 1)
+          round_fabric = sent_cycle[target][(sent_count[target] - 1) % 128] + 2 + fabric_offset;
+        if (cycle == round_fabric) begin
+          fabric_reset();
+          run_end = cycle + 8;
         end
         software_rise = apply_enables();
       end
@@ -826,6 +922,7 @@ module tcd_scheduler_stress_tb;
 
   function automatic void finish_run();
     longint accepted_run;
+    int     deepest;
     accepted_run = 0;
     for (int port = 0; port < 8; port++) begin
       tail_lost += accepted[port] - next_decided[port];
@@ -838,6 +935,10 @@ module tcd_scheduler_stress_tb;
              over_budget, first_over, first_lost, occupancy_text(max_occupancy), lost_events, lost_symbols, tail_lost,
              mismatches, bad_counts, software_falls, fabric_resets, rate_violations, disable_violations,
              enable_violations, skipped, worst);
+    if (scenario == 7)
+      $display("SEQUENCE variant %0d base %0d target %0d rival %0d rival_lead %0d fall_offset %0d rise_delay %0d symbol_wait %0d fabric_offset %0d target_occupancy %0d",
+               variant, aligned_base, target, rival, rival_lead, fall_offset, rise_delay, symbol_wait, fabric_offset,
+               max_occupancy[target]);
 
     total_accepted += accepted_run;
     total_dispatches += dispatches;
@@ -860,17 +961,23 @@ module tcd_scheduler_stress_tb;
       total_max_latency_full = max_latency_full;
     if (max_latency_early > total_max_latency_early)
       total_max_latency_early = max_latency_early;
-    for (int port = 0; port < 8; port++)
+    deepest = 0;
+    for (int port = 0; port < 8; port++) begin
       if (max_occupancy[port] > total_max_occupancy[port])
         total_max_occupancy[port] = max_occupancy[port];
+      if (max_occupancy[port] > deepest)
+        deepest = max_occupancy[port];
+    end
+    if (deepest >= 4)
+      occupancy4_runs++;
   endfunction
 
   function automatic void finish_all();
     $display("WORST %s", total_worst);
-    $display("SUMMARY scenario %0d engines %0d depth %0d disable_period %0d enable_wait %0d runs %0d cycles %0d accepted %0d dispatches %0d budget %0d max_d_a0 %0d full %0d early %0d over_budget %0d max_occupancy %s lost_events %0d lost_symbols %0d tail_lost %0d mismatches %0d bad_counts %0d software_falls %0d fabric_resets %0d stimulus_rule_violations %0d skipped %0d model_errors %0d",
+    $display("SUMMARY scenario %0d engines %0d depth %0d disable_period %0d enable_wait %0d runs %0d cycles %0d accepted %0d dispatches %0d budget %0d max_d_a0 %0d full %0d early %0d over_budget %0d max_occupancy %s occupancy4_runs %0d lost_events %0d lost_symbols %0d tail_lost %0d mismatches %0d bad_counts %0d software_falls %0d fabric_resets %0d stimulus_rule_violations %0d skipped %0d model_errors %0d",
              scenario, ENGINES, $size(dut.ready_valid, 2), disable_period, enable_wait, variants, total_cycles,
              total_accepted, total_dispatches, DISPATCH_BUDGET, total_max_latency, total_max_latency_full, total_max_latency_early,
-             total_over_budget, occupancy_text(total_max_occupancy), total_lost_events, total_lost_symbols,
+             total_over_budget, occupancy_text(total_max_occupancy), occupancy4_runs, total_lost_events, total_lost_symbols,
              total_tail_lost, total_mismatches, total_bad_counts, total_falls, total_fabric_resets,
              total_rule_violations, total_skipped, total_model_errors + crosscheck_errors);
   endfunction
@@ -902,6 +1009,7 @@ module tcd_scheduler_stress_tb;
     total_max_latency_early = -1;
     for (int port = 0; port < 8; port++)
       total_max_occupancy[port] = 0;
+    occupancy4_runs = 0;
     last_cycle = -1;
   end
 
