@@ -111,7 +111,7 @@ ANTENNA_ROUNDS ?= 1
 
 # ECO
 # The stage has three rounds of repair on the extracted routes, and the first
-# ECO_ROUNDS of them repair. In run 55 the first round took setup at SS from
+# ECO_ROUNDS of them repair. One more round follows in a stage of its own. In run 55 the first round took setup at SS from
 # -79.0 to +14.7 ps and the second to +21.9 ps. Setup is repaired to a
 # margin, since the nets that a round routes again come out longer than the
 # repair estimates. A round is tried again while its route stops on pin

@@ -250,38 +250,59 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 # that had routed crashed OpenSTA in runs 71 and 73.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
 define eco_round
-	$(call run_stage,eco,extract$(1),INPUT_DB=$(2) SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef \
+	$(call run_stage,$(1),extract$(2),INPUT_DB=$(3) SPEF_FILE=$(FLOW_BUILD)/$(1)/$(DESIGN).round$(2).spef \
 		openroad -exit -no_splash flow/extract.tcl)
-	$(call run_stage,eco,eco$(1),INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
-		ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+	$(call run_stage,$(1),eco$(2),INPUT_DB=$(3) OUTPUT_DB=$(4) SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
+		ECO_ROUND=$(2) ECO_ROUNDS=$(5) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 		ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round$(1).spef DRC_REPORT=$(FLOW_BUILD)/eco/route_drc$(1).rpt \
-		ANTENNA_REPORT=$(FLOW_BUILD)/eco/antenna$(1).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/eco/held_cells$(1).txt \
-		BROKEN_NETS_FILE=$(FLOW_BUILD)/eco/broken_nets$(1).txt ATTEMPT_LOG=$(FLOW_BUILD)/eco/attempt$(1).log flow/eco.sh)
+		SPEF_FILE=$(FLOW_BUILD)/$(1)/$(DESIGN).round$(2).spef DRC_REPORT=$(FLOW_BUILD)/$(1)/route_drc$(2).rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/$(1)/antenna$(2).rpt HELD_CELLS_FILE=$(FLOW_BUILD)/$(1)/held_cells$(2).txt \
+		BROKEN_NETS_FILE=$(FLOW_BUILD)/$(1)/broken_nets$(2).txt ATTEMPT_LOG=$(FLOW_BUILD)/$(1)/attempt$(2).log flow/eco.sh)
 endef
 $(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
 	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
-	$(call eco_round,1,$(DROUTE_DB),$(FLOW_BUILD)/eco/$(DESIGN).round1.odb)
-	$(call eco_round,2,$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb)
-	$(call eco_round,3,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$@)
+	$(call eco_round,eco,1,$(DROUTE_DB),$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(ECO_ROUNDS))
+	$(call eco_round,eco,2,$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$(ECO_ROUNDS))
+	$(call eco_round,eco,3,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$@,$(ECO_ROUNDS))
 	$(call run_stage,eco,extract4,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef \
 		openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,eco,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) \
 		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef openroad -exit -no_splash flow/eco.tcl)
 
+# last round
+# One more round of the same repair on the rounds' result, in a stage of its
+# own, so that a layout whose rounds left setup below the margin is mended
+# without the rounds being run again. It passes the database on unchanged
+# where nothing is left to repair. In run 83 the third round left setup at SS
+# at -3.1 ps, on a branch-metric register whose clock had room for one more
+# buffer.
+ECO_LAST_ROUND := $(shell echo $$(($(ECO_ROUNDS) + 1)))
+ECO_LAST_DB := $(FLOW_BUILD)/eco_last/$(DESIGN).eco.odb
+$(eval $(call stage_inputs,eco_last,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_DB),\
+	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
+	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
+$(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
+	$(call eco_round,eco_last,$(ECO_LAST_ROUND),$(ECO_DB),$@,$(ECO_LAST_ROUND))
+	$(call run_stage,eco_last,extract_after,INPUT_DB=$@ \
+		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef openroad -exit -no_splash flow/extract.tcl)
+	$(call run_stage,eco_last,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
+		ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef \
+		openroad -exit -no_splash flow/eco.tcl)
+
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).final.def
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).final.v
 FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
-$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(ECO_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
+$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(ECO_LAST_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_stage,final,final,INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
+	$(call run_stage,final,final,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
 		OUTPUT_NETLIST=$(FINAL_NETLIST) FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 		openroad -exit -no_splash flow/final.tcl)
 
@@ -316,7 +337,7 @@ flow-image-routed: $(FINAL_DB)
 
 .PHONY: flow-droute flow-eco flow-final flow-gds flow-image-routed
 flow-droute: $(DROUTE_DB)
-flow-eco: $(ECO_DB)
+flow-eco: $(ECO_LAST_DB)
 flow-final: $(FINAL_DB)
 flow-gds: $(FINAL_GDS)
 
