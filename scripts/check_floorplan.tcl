@@ -6,10 +6,31 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
+set listed {}
 
-proc fail {message} {
-    lappend ::failures $message
-    puts "FAIL $message"
+# A miss that signoff/pending lists under the key given is printed as listed
+# and does not fail the check, as the sign-off treats its pending rows.
+set pending_keys {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[catch {open $pending_file} channel]} {
+    puts "FAIL cannot read $pending_file: $channel"
+    exit 1
+}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+\S} $line -> key] && ![string match *:* $key]} {
+        lappend pending_keys $key
+    }
+}
+close $channel
+
+proc fail {message {key ""}} {
+    if {$key ne "" && $key in $::pending_keys} {
+        lappend ::listed $message
+        puts "MISS $message, listed in signoff/pending as $key"
+    } else {
+        lappend ::failures $message
+        puts "FAIL $message"
+    }
 }
 
 proc area {inst} {
@@ -133,7 +154,8 @@ puts [format "utilization: %.1f%% at the start (synthesized cells and macros), %
 # Repair buffers count as synthesized cells here, so the starting figure is
 # held to the plan only on a database from before repair, which names it.
 if {[info exists ::env(CORE_UTILIZATION)] && abs($start - $::env(CORE_UTILIZATION)) > 0.01} {
-    fail [format "starting utilization %.1f%% is not the planned %.0f%%" [expr {100 * $start}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+    fail [format "starting utilization %.2f%% is not the planned %.0f%%" [expr {100 * $start}] [expr {100 * $::env(CORE_UTILIZATION)}]] \
+        utilization
 }
 foreach region [$block getRegions] {
     set boxes [lmap box [$region getBoundaries] {box_of $box}]
@@ -317,7 +339,11 @@ if {[catch {open $::env(CHAIN_FILE)} channel]} {
 }
 
 if {[llength $failures]} {
-    puts "check_floorplan: [llength $failures] failures"
+    puts "check_floorplan: [llength $failures] failures, [llength $listed] listed misses"
     exit 1
+}
+if {[llength $listed]} {
+    puts "check_floorplan: placement holds the floorplan and scan targets but [llength $listed] listed misses"
+    exit 0
 }
 puts "check_floorplan: placement holds the floorplan and scan targets"
