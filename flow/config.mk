@@ -122,6 +122,13 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # the buffer in front of loads that the extracted wires put near a limit
 ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
+# mends
+# The marker is the V1.S.2 corner spacing of run 83's sign-off, between two
+# V1 vias that the router placed at cell pins there.
+MEND_MARKERS ?= 146.99 34.19
+MEND_MARKER_RADIUS ?= 0.15
+MEND_CLOCK_SLEW_PS ?= 66
+
 # final stage and layout stream
 # The filler placer fills each gap with fillers of its neighbours' flavor.
 FILL_CELLS ?= $(foreach flavor,R L,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \

@@ -295,14 +295,37 @@ $(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef \
 		openroad -exit -no_splash flow/eco.tcl)
 
+# mends on the routed database
+# Clock gate groups that end over the tree's span get a copy of their gate,
+# and the nets at the sign-off's rule markers are routed again (flow/mend.tcl).
+MEND_DB := $(FLOW_BUILD)/mend/$(DESIGN).mend.odb
+$(eval $(call stage_inputs,mend,flow/mend.tcl flow/tree.tcl flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_LAST_DB),\
+	$(OPENROAD_VERSION) $(CLOCK_GATE_SPAN) $(MEND_CLOCK_SLEW_PS) $(MEND_MARKERS) $(MEND_MARKER_RADIUS) $(SIGNAL_LAYERS) \
+	$(CLOCK_ROUTING_LAYERS) \
+	$(ROUTE_ITERATIONS) $(REPAIR_ROUTE_ITERATIONS)))
+$(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
+	$(call run_stage,mend,mend,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) \
+		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN) \
+		MEND_CLOCK_SLEW_PS=$(MEND_CLOCK_SLEW_PS) \
+		MEND_MARKERS="$(MEND_MARKERS)" MEND_MARKER_RADIUS=$(MEND_MARKER_RADIUS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+		CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) DRC_REPORT=$(FLOW_BUILD)/mend/route_drc.rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/mend/antenna.rpt openroad -exit -no_splash flow/mend.tcl)
+	$(call run_stage,mend,extract,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
+		openroad -exit -no_splash flow/extract.tcl)
+	$(call run_stage,mend,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
+		ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
+		openroad -exit -no_splash flow/eco.tcl)
+
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).final.def
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).final.v
 FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
-$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(ECO_LAST_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
+$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(MEND_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_stage,final,final,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
+	$(call run_stage,final,final,INPUT_DB=$(MEND_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
 		OUTPUT_NETLIST=$(FINAL_NETLIST) FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 		openroad -exit -no_splash flow/final.tcl)
 
@@ -335,9 +358,10 @@ flow-image-routed: $(FINAL_DB)
 	INPUT_DB=$(FINAL_DB) IMAGE_FILE=$(FLOW_BUILD)/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/image.tcl
 
-.PHONY: flow-droute flow-eco flow-final flow-gds flow-image-routed
+.PHONY: flow-droute flow-eco flow-mend flow-final flow-gds flow-image-routed
 flow-droute: $(DROUTE_DB)
 flow-eco: $(ECO_LAST_DB)
+flow-mend: $(MEND_DB)
 flow-final: $(FINAL_DB)
 flow-gds: $(FINAL_GDS)
 
