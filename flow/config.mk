@@ -123,10 +123,11 @@ ECO_ROUTE_ATTEMPTS ?= 4
 ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # mends
-# The marker is the V1.S.2 corner spacing of run 83's sign-off, between two
-# V1 vias that the router placed at cell pins there.
+# The marker is the V1.S.2 corner spacing of run 83's sign-off, between the
+# V1 vias of two pins of one clock gate, and V1 is kept out within the
+# radius while their nets are routed again.
 MEND_MARKERS ?= 146.99 34.19
-MEND_MARKER_RADIUS ?= 0.15
+MEND_MARKER_RADIUS ?= 0.1
 MEND_CLOCK_SLEW_PS ?= 66
 
 # final stage and layout stream

@@ -112,11 +112,16 @@ foreach gate [$block getInsts] {
 puts "mend: [llength $added] clock gates copied"
 
 # nets at the sign-off's rule markers
-# The deck checks via rules that the router does not know. The nets whose
-# pins lie within MEND_MARKER_RADIUS um of a marker that MEND_MARKERS names
-# (x and y in um) are routed again.
-set radius [expr {$::env(MEND_MARKER_RADIUS) * $dbu}]
-set marker_nets 0
+# The deck checks via rules that the router does not know. In run 83 the
+# V1.S.2 marker lay between the vias of the CLK and GCLK pins of one clock
+# gate, and routing its nets again, or mirroring the gate, put the vias at
+# the same place. The nets with a pin within MEND_MARKER_RADIUS um of a
+# marker that MEND_MARKERS names (x and y in um) are therefore routed again
+# with a V1 keep-out of that radius around the marker, which is removed once
+# they are routed. The pins reach far enough to take vias elsewhere.
+set radius [expr {round($::env(MEND_MARKER_RADIUS) * $dbu)}]
+set via_layer [[ord::get_db_tech] findLayer V1]
+set keep_outs {}
 foreach {x y} $::env(MEND_MARKERS) {
     set point_x [expr {round($x * $dbu)}]
     set point_y [expr {round($y * $dbu)}]
@@ -143,8 +148,9 @@ foreach {x y} $::env(MEND_MARKERS) {
     if {!$found} {
         error "mend: no signal pin within $::env(MEND_MARKER_RADIUS) um of the marker at $x $y"
     }
-    incr marker_nets $found
-    puts "mend: marker at $x $y, $found pins of signal nets near it"
+    lappend keep_outs [odb::dbObstruction_create $block $via_layer [expr {$point_x - $radius}] \
+        [expr {$point_y - $radius}] [expr {$point_x + $radius}] [expr {$point_y + $radius}]]
+    puts "mend: marker at $x $y, $found pins of signal nets near it, V1 kept out there"
 }
 
 # legal places for the copies alone
@@ -172,5 +178,8 @@ global_route -end_incremental -congestion_iterations $::env(REPAIR_ROUTE_ITERATI
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(ANTENNA_REPORT)
+foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+}
 
 write_db $::env(OUTPUT_DB)
