@@ -12,8 +12,11 @@ named. Release 1.1 gates the register file clocks by their accesses and
 rebuilds the clock tree. Its interface, resets, scan and supply feed are
 those of release 1.0, and its clock arrivals are given below. Its other
 figures are in the README and in the run record of runs 74 to 78.
-Release 1.2 is an ECO on release 1.1's layout that adds one register. What
-it changes for the chip is given in "Changes in release 1.2" at the end.
+Release 1.1.1 is a new layout of the block with two faults of release 1.1
+mended, and "Changes in release 1.1.1" gives what it changes for the chip.
+Revision 1.2, which adds one register, is not made. The section "Changes in
+release 1.2" describes the ECO of commit 553d970 on release 1.1's layout,
+which is not to be released.
 
 Clocks
 ======
@@ -395,6 +398,46 @@ filter and the final check still guard against a kit that mixes them. The
 layout stream reads only the RVT and LVT cell layouts, and the SLVT count of
 ``make final-checks`` found no SLVT cell among run 57's 122,467. Note that the kit
 links its FF RVT SIMPLE file to a later release (250407) of that library.
+
+Changes in release 1.1.1
+========================
+
+Release 1.1.1 decodes every window that the enable rules allow and answers
+a CLEAR by whether the core took it in reset. Its ports, pin placement
+script, outline, supply feed, decision latency and register map are those of
+release 1.1, and its ID is the same.
+
+=======================  ================================  ================================
+item                     release 1.1                       release 1.1.1
+=======================  ================================  ================================
+disables of one port     at least 256 cycles apart         at least 512 cycles apart
+enable after hresetn     no rule                           256 cycles after ``hresetn``
+                                                           rises
+CLEAR pending while the  ERROR once CORE_RESET sets,       ERROR if the core took it in
+core enters or leaves    even after it cleared             reset, OKAY if it took it out of
+reset                                                      reset and cleared
+scan chains 0 to 14      617 or 618 flops                  633 or 634 flops
+scan chain 15 (hclk)     73 flops, inverted                73 flops, inverted
+=======================  ================================  ================================
+
+Software written for release 1.1 must space its disables of one port by 512
+cycles and wait after a fabric reset before it enables a port. The layout is
+new, so the tester's patterns must be generated again from its chain file,
+and the timing model and netlist views must be taken from the 1.1.1 build.
+Its clock arrivals on the extracted routes (run 83, after the mend stage)
+are these.
+
+===========  ======  ========  =================================  ==========================
+clock        port    period    register clock arrival at SS       register clock arrival at FF
+===========  ======  ========  =================================  ==========================
+core         clk     1.111 ns  344.4 to 506.4 ps, mean 373.1 ps   183.9 to 277.9 ps, mean 202.3 ps
+fabric       hclk    3.333 ns  387.5 to 394.1 ps, mean 390.3 ps   204.7 to 209.3 ps, mean 206.9 ps
+===========  ======  ========  =================================  ==========================
+
+The latest ``clk`` arrivals are registers that the ECO gave up to four
+buffers of their own in front of their clock pins, to meet setup. The LEF
+abstract and the timing models of release 1.1 were not kept, so they were
+not compared with release 1.1.1's.
 
 Changes in release 1.2
 ======================

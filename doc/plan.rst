@@ -633,6 +633,17 @@ where sizing leaves a path into it below the setup margin. The buffer, about
 in and out rises and the hold slack of its data pin stays at 10 ps or more at
 SS and FF. A register on a path from an input port or to an output port is
 never moved, because the sign-off measures the port skew on those registers.
+The ECO runs three rounds and then one more in a stage of its own, so that a
+register still short after the third round can take one more buffer without
+the rounds being run again.
+
+A last stage mends what the sign-off finds on the routed database. A gate
+group that ends over the tree's 30 um span and whose clock pins read more
+than 66 ps of slew at SS on the extracted wires gets a copy of its gate for
+the part of its loads beyond the widest gap, because such a group broke the
+60 ps clock slew limit at TT in run 83. The nets at the deck's rule markers
+that the configuration lists are routed again, with V1 kept out around each
+marker while they are routed.
 
 The figures of the tree as built in run 78, the build of release 1.1, stand
 beside release 1.0's (run 57) and run 70's, the first run of a tree

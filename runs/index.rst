@@ -93,7 +93,10 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 80     trial      cts     n/a         n/a         n/a     n/a       n/a    n/a         r15_clock_power
 81     4740f9c    final   +0.001      0.0         +0.013  0         0      n/a         r15_clock_power
 82     bb8b4e8    eco     +0.022      0.0         +0.010  0         0      n/a         r16_release_1_2
+83     5d7fcc1    final   +0.017      0.0         +0.010  0         0      8,763       r17_release_1_1_1
+84     c12e260    stress  n/a         n/a         n/a     n/a       n/a    n/a         r17_release_1_1_1
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their
-method, are recorded in r06_handoff_views.
+method, are recorded in r06_handoff_views. Run 84 is the scheduler stress, a
+simulation of the scheduler alone, and reached no flow stage.

@@ -8,19 +8,20 @@ decision lanes, exactly 704 core cycles after each symbol arrived. It is one
 flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 900 MHz, with two window engines and 18 SRAM macros.
 
-![routed layout](runs/layout_routed_1_2.png)
+![routed layout](runs/layout_routed_1_1_1.png)
 
-The picture is the routed layout of run 82, release 1.1's layout after the
-ECO of revision 1.2. `runs/layout_routed.png` is run 78's, the database of
-release 1.1.
+The picture is the routed layout of run 83, release 1.1.1.
+`runs/layout_routed.png` is run 78's, the database of release 1.1, and
+`runs/layout_routed_1_2.png` run 82's, the ECO of revision 1.2 on it.
 `runs/r46_congestion.png` is the global route's congestion of run 46, from
 the flow of release 1.0.
 
-Release 1.1 is the block's power recovery. It was signed off on run 78's
-database, after the stream fix of commit 66cb57d, with the figures below,
-and run 79 rebuilt it from a clean checkout of its commit with `make
-signoff` and SIGNOFF PASS. Release 1.0 (commit a4fad5e) stays buildable
-from its own commit.
+Release 1.1.1 mends two faults of release 1.1: a closed window was lost when
+a port's two ready entries were taken, and a CLEAR that a short core reset
+overlapped could clear and still get ERROR. It is a new layout of the whole
+block from the mended RTL with release 1.1's flow, run 83, signed off with
+SIGNOFF PASS and every project check passing in `make signoff
+RECORD=--record`. The figures below are run 83's.
 
 ## Releases
 
@@ -30,47 +31,133 @@ commit.
 | release | commit | state |
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
-| 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79, see "Release 1.1 sign-off" |
-| 1.2 | not made | the ECO of revision 1.2 on release 1.1's layout; run 82's sign-off failed, see "Revision 1.2" |
+| 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
+| 1.1.1 | RELEASE_COMMIT | signed off on run 83's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
+| 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
+
+## Targets and results
+
+| target | required | release 1.1.1 (run 83) | state |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +16.8 ps, TNS 0 | met |
+| scan shift | 100 MHz | setup met at every corner, least 4.74 ns at SS | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +5.1 ps least, shift mode at TT (+10.1 in func at FF) | met |
+| slew and capacitance | Liberty and sign-off limits | no pin over a limit | met |
+| clock tree | sign-off's skew and slew limits | port skew 21.4 ps at SS (limit 55.6 ps), clock slew 57.2 ps at TT (limit 60 ps) | met |
+| SLVT instances | 0 | 0 of 121,982 cells of the final layout, tree and hold buffers included | met |
+| decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
+| throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
+| least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
+| cells | about 50,000 | 51,584 synthesized, 51,429 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
+| SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
+| starting utilization | 52% | 53.05% at the floorplan, 61.5% placed and routed | missed by 1.05 points, see `utilization` in `signoff/pending` |
+| outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
+| static IR drop | 3% per rail | 0.83% | met |
+| DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation | met |
+| LVS | clean | no short and no open, and every database wire in the stream | met |
+| equivalence, RTL comparison, gate simulation, crossings | pass | pass | met |
+| power on the bench's workload | reported | 91.2 mW, an estimate on the typical-only register file models | no limit set |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | met |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
+
+The requirements name 19 macros for the planned three engines. The plan sets
+the engine count to the one whose placed count comes nearest 50,000 cells.
+Three engines placed at 64,126 cells and two at about 52,000, so the design
+has two engines and 18 macros (`runs/r02_recipe_repair_engines.rst`). Two
+engines carry the eight ports at about 71% of their capacity.
+
+The requirements also name a store crossbar from any backward store to any
+merge unit. Under the reservation rule that the design review added, no pass
+can ever leave its port's forward engine, so the crossbar would carry nothing
+and it was removed (finding D2 of `doc/design_review.rst`).
+
+## Release 1.1.1
+
+The scheduler keeps four ready windows a port where release 1.1 kept two,
+and a requested CLEAR gets ERROR exactly when the core took it in reset
+(commit eaae3b9). The interface specification now requires 512 cycles
+between two disables of one port, where it allowed 256, and 256 cycles after
+a fabric reset before a port is enabled, because disables 256 cycles apart
+load two engines fully (run 84). The bench's enable, fabric reset and
+handshake runs carry the failing cases, which fail on release 1.1's RTL and
+pass on the mended RTL. `make scheduler-stress`, part of `make ci`, drives
+the scheduler alone through the worst traffic that the rules allow and must
+fail on disables 256 cycles apart. The records are
+`runs/r17_release_1_1_1.rst` and rows F1 to F4 and V1 to V5 of the design
+review record.
+
+Run 83 built the layout from an empty build folder. The ECO's three rounds
+left setup at SS at -3.1 ps, so a fourth round became a stage of its own,
+and a mend stage after it copies a clock gate whose group ended over the
+tree's span and routes again the nets at the deck's rule marker (commits
+d41aa5c and 5d7fcc1). Its figures beside release 1.1's:
+
+| figure | 1.1 (run 78) | 1.1.1 (run 83) |
+|---|---|---|
+| setup at SS | +21.7 ps | +16.8 ps |
+| hold, worst corner and mode | +10.1 ps | +5.1 ps |
+| clock slew at TT (limit 60 ps) | 58.9 ps | 57.2 ps |
+| port skew at SS | 32.2 ps | 21.4 ps |
+| total power at the workload | 90.2 mW | 91.2 mW |
+| cells that drive clock nets | 9.09 mW | 8.96 mW |
+| static IR drop | 1.35% | 0.83% |
+| starting utilization | 52.0% | 53.05% |
+| synthesized cells (sign-off count) | 50,248 | 51,584 |
+
+Setup and hold are met but below release 1.1's margins of 20 ps and 10 ps,
+which were that release's targets. `make signoff RECORD=--record` on run
+83's build, after the mend stage, ended SIGNOFF PASS with 28 checks passed,
+and make ended with status 0, so the four-state check, the floorplan check,
+the SLVT count and the scan shift of all 16 chains passed too. The two sign-
+offs before it failed on clock slew at TT and on one V1.S.2 marker, which
+the mend stage took away (`runs/r17_release_1_1_1.rst`). The worst paths are
+in `runs/r83_paths.txt`.
+
+## Hand-off
+
+`make signoff` builds the layout and the hand-off views from a clean
+checkout and writes the views into `build/racer_tcd/handoff/`: GDS, LEF
+abstract, flat netlist, SPEF at SS and FF, timing models at SS and FF with
+late and early views, and the SDC of each mode. No layout, netlist, SPEF or
+Liberty is committed, so the views must be built from the release commit.
+The register files have no layout in the kit, and their power and timing
+are estimates on typical-only models. Releases 1.0 and 1.1 are rebuilt from
+their own commits with `make signoff`.
 
 ## Revision 1.2
 
-Revision 1.2 adds COLLIDED at 0x04C, a count of the cycles in which both
-symbol lanes carried one port, clears it with CLEAR bit 11, and reads ID
-0x54434402 (the interface specification, "Revisions"). It is a functional
-ECO on release 1.1's routed layout. Release 1.1's RTL, bench, vectors, model
-and flow stay in `rtl/`, `tb/`, `tests/`, `model/` and `flow/`, and make
-still builds release 1.1's layout from them. `eco/collided.patch` holds the
-change of the RTL, bench, model and vectors, which make applies to a copy in
-`build/racer_tcd_eco1/source`. The scripts of the ECO stage are in `eco/`,
-and its sign-off configuration is `signoff/racer_tcd_eco1.toml`, with the
-locked limits of that name and a frozen table against release 1.1's final
-layout. The plan's Revisions section describes the steps.
+Revision 1.2 adds COLLIDED at 0x04C and CLEAR bit 11 and reads ID
+0x54434402 (the interface specification, "Revisions"). It was made as a
+functional ECO on release 1.1's routed layout: `eco/collided.patch` holds the
+change of the RTL, bench, model and vectors, the scripts of the ECO stage are
+in `eco/`, and its sign-off configuration is `signoff/racer_tcd_eco1.toml`.
+These run from commit 553d970, where `make signoff` builds release 1.1 and
+applies the ECO. Run 82's sign-off of it failed on four causes that were
+fixed in the scripts but not run again (`runs/r16_release_1_2.rst`, the
+`racer_tcd_eco1` rows of `signoff/pending`). That ECO starts from release
+1.1's RTL and lacks the mends of release 1.1.1, and the patch no longer
+applies to the mended RTL and bench, so it is outside this commit's build
+and CI. Revision 1.2 is to be made again from release 1.1.1.
 
-Run 82 applied the ECO to run 79's release 1.1 build in 95 minutes at 8
-threads: 220 cells of the change and 38 of its repair were added, no 1.1
-cell was removed, resized or moved, and 495 nets were routed again. Setup at
-SS (+21.7 ps), hold (+10.1 ps), clock slew at TT (58.946 ps) and port skew
-(32.1 ps) are release 1.1's, and equivalence with the patched RTL's
-synthesis, LVS, DRC, routing and slack passed. The sign-off ended SIGNOFF
-FAIL with 21 checks passed, on four causes that are fixed in the scripts and
-the configuration but not yet run again: the configuration named release
-1.1's RTL for the rtl check and gate simulation, the new flip-flops' names
-did not match the extraction's, so power and drop were not measured, new
-decode cells met AHB ports ahead of their buffers, and an exception matched
-nothing (`runs/r16_release_1_2.rst`, the `racer_tcd_eco1` rows of
-`signoff/pending`).
+## RTL freeze
 
-Release 1.0 contains the frozen RTL, the bench, the flow that builds the
-layout and the hand-off views from a clean checkout, the library set-up
-script, the constraints of both modes, the run records and the integration
-notes. `make signoff` writes the views into `build/racer_tcd/handoff/`: GDS,
-LEF abstract, flat netlist, SPEF at SS and FF, timing models at SS and FF
-with late and early views, and the SDC of each mode. No layout, netlist,
-SPEF or Liberty is committed, so the views must be built from the release
-commit. The register files have no layout in the kit, and their power and
-timing are estimates on typical-only models. Release 1.0 is rebuilt from
-a4fad5e with `make signoff NUM_CORES=12`.
+The RTL is frozen at commit 9fc6a83. The last two changes before the freeze
+came from the timing reports after the clock tree: registered dispatch
+conditions in the scheduler (commit ef6ece5) and the forward entry selected
+by its fresh flag in the read crossbar (commit 9fc6a83). Their reasons and
+figures are in `runs/r05_first_full_pass.rst`. The synthesized area of the
+frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
+(6,870 um2 of standard cells and 4,307 um2 of macros, a core of
+205.15 x 104.76 um at 52%).
+
+The RTL was changed twice after the freeze. Commit a8cc266, for power,
+gates the register file wrappers' macro clocks by their enables, and a
+window closed early writes no store entry beyond its symbols. The reason is
+release 1.0's power report, in which the register files' clock pins drew
+87.3 of the 156.5 mW. Commit eaae3b9 mends the two faults of release 1.1,
+and the mended RTL starts at 53.05% of the frozen outline.
+
+## Targets of release 1.1
 
 Release 1.1 changes these since 1.0 (`runs/r13_power_recovery.rst`,
 `runs/r14_release_1_1.rst`):
@@ -103,67 +190,6 @@ GDS. Commit 66cb57d keeps such wires, and the layout was streamed again in
 run 78's build folder, where no other stage was run again, because no other
 input had changed. See "Release 1.1 sign-off" below for what ran on that
 layout.
-
-## RTL freeze
-
-The RTL is frozen at commit 9fc6a83. The last two changes before the freeze
-came from the timing reports after the clock tree: registered dispatch
-conditions in the scheduler (commit ef6ece5) and the forward entry selected
-by its fresh flag in the read crossbar (commit 9fc6a83). Their reasons and
-figures are in `runs/r05_first_full_pass.rst`. The synthesized area of the
-frozen RTL and the outline that follows from it are in `runs/synth_area.rst`
-(6,870 um2 of standard cells and 4,307 um2 of macros, a core of
-205.15 x 104.76 um at 52%).
-
-The RTL was changed once after the freeze, for power, in commit a8cc266:
-the register file wrappers gate their macro clocks by their enables, and a
-window closed early writes no store entry beyond its symbols. The reason is
-release 1.0's power report, in which the register files' clock pins drew
-87.3 of the 156.5 mW.
-
-## Targets and results
-
-Every figure below is release 1.0's, from run 57's sign-off, `make signoff`
-of commit dfad745 (`runs/r12_sizing_and_capture_clocks.rst`), and from the
-project's own checks in the same run, unless another run is named. Run 58
-reproduced them from the release commit. The workload on the
-gate-level netlist is in the integration notes.
-
-| target | required | measured | state |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +0.021 ns, no endpoint misses, TNS 0 | met |
-| scan shift | 100 MHz | setup met at every corner, least 4.80 ns at SS | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +0.010 ns least, at FF | met |
-| slew and capacitance | Liberty and sign-off limits | no pin over the slew or capacitance limit, the least slew margin 0.1 ps at SS | met |
-| clock tree | sign-off's skew and slew limits | port skew 0.051 ns at SS (limit 0.056 ns), clock slew 52.4 ps at TT (limit 60 ps) | met |
-| SLVT instances | 0 | 0 of 122,467 cells of the final layout, tree and hold buffers included | met |
-| decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
-| throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
-| least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
-| cells | about 50,000 | 50,071 synthesized, 49,916 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
-| SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% at the floorplan, 61.4% placed and routed | met |
-| outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
-| static IR drop | 3% per rail | 1.35% on VSS and 1.10% on VDD | met |
-| DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation | met |
-| LVS | clean | no short and no open, and every database wire in the stream | met |
-| equivalence, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 156.5 mW, an estimate on the typical-only register file models | no limit set |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
-
-The requirements name 19 macros for the planned three engines. The plan sets
-the engine count to the one whose placed count comes nearest 50,000 cells.
-Three engines placed at 64,126 cells and two at about 52,000, so the design
-has two engines and 18 macros (`runs/r02_recipe_repair_engines.rst`). Two
-engines carry the eight ports at about 71% of their capacity.
-
-The requirements also name a store crossbar from any backward store to any
-merge unit. Under the reservation rule that the design review added, no pass
-can ever leave its port's forward engine, so the crossbar would carry nothing
-and it was removed (finding D2 of `doc/design_review.rst`).
-
-## Targets of release 1.1
 
 Release 1.1 is to recover power with every target above held. The 1.0
 column is run 58, the rebuild of the 1.0 commit. The 1.1 column is run 78's
@@ -214,11 +240,13 @@ ended SIGNOFF PASS with 29 checks passed and none open.
 ## Status
 
 Closed: the specification, interface and microarchitecture documents, the
-reference model, the RTL of every unit (frozen), the self-checking bench with
-twelve runs, the four-state check after reset, the function part of the
-sign-off with coverage and mutants in CI, the SLVT-free library set-up, the
-constraints of both modes, the flow from synthesis to GDS and the hand-off
-views, the scan shift simulation through all 16 chains, and a whole sign-off of the routed layout with every check passed (run 57 for 1.0).
+reference model, the RTL of every unit (frozen, and mended twice since), the
+self-checking bench with twelve runs, the scheduler stress, the four-state
+check after reset, the function part of the sign-off with coverage and
+mutants in CI, the SLVT-free library set-up, the constraints of both modes,
+the flow from synthesis to GDS and the hand-off views, the scan shift
+simulation through all 16 chains, and a whole sign-off of the routed layout
+(run 57 for 1.0, run 78 for 1.1, run 83 for 1.1.1, see above).
 
 ## Closure from the first full pass to release 1.0
 
@@ -281,21 +309,30 @@ Open:
   release 1.1's, and the tree of commit 4740f9c is kept only in history;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
-- clock slew at TT passes with 1.1 ps to spare (58.9 ps). Since commit
-  4740f9c the tree stage reported its worst clock pin slew and the clock
-  cells' power, but that report went out again with run 81's tree, and the
-  tree stage has no clock slew check;
+- clock slew at TT passes at 57.2 ps in release 1.1.1 only after the mend
+  stage copied one gate, because the tree's split left a group of 16 loads
+  over 79.9 um, against its own 30 um rule, which the tree stage does not
+  check after the split;
+- release 1.1.1 meets setup and hold with less margin than release 1.1
+  (+16.8 ps and +5.1 ps against +21.7 ps and +10.1 ps), because the ECO's
+  later-clock step gives a register one buffer a round, and the branch
+  metric path of run 83 needed four;
+- the mended RTL starts at 53.05% of the frozen outline (`utilization` in
+  `signoff/pending`), which the locked die area keeps;
+- no bench case of the whole block reaches four waiting windows of a port;
+  the scheduler stress reaches them in the scheduler alone;
+- the LEF abstract and timing models of release 1.1 were not kept, so
+  release 1.1.1's were not compared with them;
 - the ECO's margin step reads the extracted wires only of nets that
   `repair_design` did not change in the same round, so it should run first;
 - clock nets are not routed ahead of signal nets, which neither router here
   can order;
 - the block's 2% share of the IR drop, which no check holds (`ir-share` in
   `signoff/pending`), though run 57 measured 1.35%;
-- revision 1.2: the ECO run again with the fixed insertion and
-  configuration, a recorded sign-off of `racer_tcd_eco1` with SIGNOFF PASS,
-  then one clean `make signoff` and `signoff run --release` on it, the 1.2
-  power against the 91 mW target, and the interface comparison of the 1.2
-  timing model;
+- release 1.1.1 has not been rebuilt by `make signoff` from a fresh
+  checkout of its commit, as releases 1.0 and 1.1 were (runs 58 and 79);
+- revision 1.2, to be made again from release 1.1.1, with its patch
+  rebased on the mended RTL and bench;
 - the symbols counter's bit 29, a mutant that no bench run within the
   sign-off's 40 s can reach. The engine's store write term, which no bench
   can see, is now proved to change no output with the store's contents
@@ -309,9 +346,9 @@ Open:
   but it is a separate matter: the check's proof of those registers did
   not close, and the random cycles found no difference.
 
-The worst setup and hold paths of each mode and corner of run 78 are in
-`runs/r78_paths.txt`, written by `scripts/path_excerpts.py` from the
-sign-off's timing reports.
+The worst setup and hold paths of each mode and corner of run 83 are in
+`runs/r83_paths.txt`, and those of run 78 in `runs/r78_paths.txt`, written
+by `scripts/path_excerpts.py` from the sign-off's timing reports.
 
 ## Using the repository
 
@@ -324,12 +361,9 @@ command.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: revision 1.2's model self-test, four-state check and function sign-off with bench, coverage and mutants, release 1.1's flow through placement and scan stitching with its checks, the scan shift simulation, `signoff run --early` on the placed database, and the ECO configuration's early sign-off on the patched synthesis |
-| `make signoff` | revision 1.2 from a clean checkout: release 1.1's flow to GDS, the ECO on its final layout, the 1.2 hand-off views, the four-state check of the patched RTL, the project's own checks on the ECO's layout and `signoff run signoff/racer_tcd_eco1.toml`; `RECORD=--record` renews the ECO's rows of `runs/signoff.csv` |
-| `make signoff-base` | release 1.1's sign-off alone, on its own layout and views |
-| `make eco-source`, `make eco-synth`, `make eco-change` | the patched copy, its synthesis, and the netlist change derived from it |
-| `make eco-stage`, `make eco-gds`, `make eco-handoff`, `make eco-record` | the ECO's insertion and rounds, its final layout and stream, its hand-off views, and its record excerpt and picture |
-| `make eco-function`, `make eco-xcheck`, `make eco-early` | the function sign-off, the four-state run and the early sign-off of revision 1.2 |
+| `make ci` | the test command: the model's self-test, the four-state check, the scheduler stress, the function sign-off with bench, coverage and mutants, the flow through placement and scan stitching with its floorplan check, the scan shift simulation, and `signoff run --early` on the placed database |
+| `make signoff` | the whole level from a clean checkout: the flow to GDS with the mend stage, the hand-off views, the four-state check, the project's own checks and `signoff run signoff/racer_tcd.toml`; `RECORD=--record` renews `runs/signoff.csv` |
+| `make scheduler-stress` | the scheduler alone under the worst traffic that the enable rules allow, with one case that must fail |
 | `make proofs` | the proofs of the merge gate term and the store write term |
 | `make bench` | every bench run in Verilator |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
