@@ -32,7 +32,7 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
-| 1.1.1 | RELEASE_COMMIT | signed off on run 83's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
+| 1.1.1 | bb2cf0a | signed off on run 83's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
 | 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
 
 ## Targets and results
