@@ -469,17 +469,16 @@ die's lower edge.
 Outline
 -------
 
-The synthesized netlist of the frozen RTL has 6,870 um2 of standard cells,
-each scan flop counted as the flop that it replaced, and 4,307 um2 of macros.
-At 52% that needs 21,494 um2 of core. The core is 388 rows of 0.27 um
-(104.76 um) by 3,799 sites of 0.054 um (205.146 um), 21,491 um2 at 52.0% and
-an aspect ratio of 1.96. The row count must be 4 modulo 8, which puts the
-pins of the mirrored north banks on M4 tracks. Both figures are fixed in
-``flow/config.mk`` (``CORE_ROWS``, ``CORE_WIDTH``) and no longer follow the
-netlist.
+The floorplan script sizes the core from the synthesized netlist, each scan
+flop counted as the flop that it replaced. Release 1.1.1's netlist has
+7,092 um2 of standard cells and 4,307 um2 of macros, which need 21,921 um2 of
+core at 52%. The row count is taken from a 2:1 core and moved to 4 modulo 8,
+which puts the pins of the mirrored north banks on M4 tracks, and the width
+follows from it. The core is 388 rows of 0.27 um (104.76 um) by 3,874 sites
+of 0.054 um (209.196 um), 21,915 um2 at 52.0% and an aspect ratio of 2.00.
 
 A margin of 4.32 um on every side holds the supply ring, so the die is
-213.786 by 113.4 um (24,243 um2). The ring takes 4.3 um of it, an offset of
+217.836 by 113.4 um (24,703 um2). The ring takes 4.3 um of it, an offset of
 1.9 um from the core, two rings of 1.0 um and 0.4 um between them. Every
 macro has a halo of 1.08 um, four rows, in which no row is left. Tap cells
 stand every 25 um.

@@ -13,11 +13,9 @@ SYNTH_UNITS ?= tcd_bmu tcd_bank tcd_xbar_read tcd_engine tcd_acs tcd_merge \
 	tcd_beta_store tcd_scheduler tcd_equalizer tcd_ahb_regs
 
 # floorplan
-# The outline is that of the frozen RTL at the planned starting utilization,
-# and the floorplan check holds the netlist to that utilization.
+# The outline is sized from the synthesized netlist at the planned starting
+# utilization, and the floorplan check holds it to that utilization.
 CORE_UTILIZATION ?= 0.52
-CORE_WIDTH ?= 205.146
-CORE_ROWS ?= 388
 REGION_UTILIZATION ?= 0.55
 MACRO_HALO ?= 1.08
 STRAP_PITCH ?= 6.48

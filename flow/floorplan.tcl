@@ -89,22 +89,18 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline is fixed at freeze, from the synthesized area of the frozen RTL
-# at 52% utilization, and is no longer derived from each netlist. The core is
-# about twice as wide as it is tall. Its edges sit on multiples of 2.16 um,
-# the common pitch of the rows (0.27) and the M4 tracks (0.048), so that banks
-# flush with either edge have their pins on track. A row count of 4 modulo 8
-# puts the mirrored north banks' pins on track as well. The margin holds the
+# The core holds the synthesized cells and macros at the planned starting
+# utilization and is about twice as wide as it is tall. A row count of 4
+# modulo 8 puts the mirrored north banks' pins on track. The margin holds the
 # supply ring.
 set site_width 0.054
 set row_height 0.27
 set margin 4.32
-set rows $::env(CORE_ROWS)
-if {$rows % 8 != 4} {
-    error "CORE_ROWS is $rows, where 4 modulo 8 is needed"
-}
+set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+set rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
+set rows [expr {$rows - ($rows % 8) + 4}]
 set core_height [expr {$rows * $row_height}]
-set core_width [snap $::env(CORE_WIDTH) $site_width]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
