@@ -109,22 +109,29 @@ ANTENNA_ROUNDS ?= 1
 
 # ECO
 # The stage has three rounds of repair on the extracted routes, and the first
-# ECO_ROUNDS of them repair. One more round follows in a stage of its own. In run 55 the first round took setup at SS from
-# -79.0 to +14.7 ps and the second to +21.9 ps. Setup is repaired to a
-# margin, since the nets that a round routes again come out longer than the
-# repair estimates. A round is tried again while its route stops on pin
+# ECO_ROUNDS of them repair. One more round follows in a stage of its own. In
+# run 55 the first round took setup at SS from -79.0 to +14.7 ps and the
+# second to +21.9 ps. A round is tried again while its route stops on pin
 # access, and its last attempt of ECO_ROUTE_ATTEMPTS routes the whole design.
 ECO_ROUNDS ?= 3
-ECO_SETUP_MARGIN_PS ?= 20
 ECO_ROUTE_ATTEMPTS ?= 4
+# Setup is repaired to a margin above the release's 20 ps, since the nets
+# that a round routes again come out longer than the repair estimates. Run
+# 83's last round estimated +20.0 ps and its routes read +16.8 ps.
+ECO_SETUP_MARGIN_PS ?= 25
+# Hold is repaired to a margin above the release's 10 ps, because the
+# sign-off also times TT, which the flow does not. In run 83 the least hold
+# at TT was 0.2 ps below FF's, on the same path.
+ECO_HOLD_MARGIN_PS ?= 12
+# later-clock buffers a register may take in one round
+ECO_CLOCK_SKEW_BUFFERS ?= 3
 # the buffer in front of loads that the extracted wires put near a limit
 ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # mends
-# The marker is the V1.S.2 corner spacing of run 83's sign-off, between the
-# V1 vias of two pins of one clock gate, and V1 is kept out within the
-# radius while their nets are routed again.
-MEND_MARKERS ?= 146.99 34.19
+# Nets with a pin at a sign-off rule marker (x and y in um) are routed again
+# with V1 kept out within the radius. None is listed.
+MEND_MARKERS ?=
 MEND_MARKER_RADIUS ?= 0.1
 MEND_CLOCK_SLEW_PS ?= 66
 

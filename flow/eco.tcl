@@ -129,9 +129,13 @@ proc margin_count {} {
 set margin_misses [margin_count]
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
-set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_margin}]
+set_case_analysis 0 $scan_enable
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold miss $hold_miss, $electrical_misses slew and capacitance misses, $margin_misses pins within the margin, $shared_ties shared tie cells"
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold below margin $hold_miss, $electrical_misses slew and capacitance misses, $margin_misses pins within the margin, $shared_ties shared tie cells"
 if {![info exists ::env(OUTPUT_DB)]} {
     exit
 }
@@ -276,10 +280,29 @@ dict for {name loads} $buffered {
 puts "eco: $index nets within the electrical margin buffered, $skipped ports and clock pins left to the sign-off"
 set_case_analysis 0 $test_ports
 
+# The endpoints left short are listed with the scan enable still held,
+# because with it free the shift paths from scan_en, 2.2 ns long, lead the
+# list at the core clock's period.
+set endpoints {}
 if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+    set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $setup_margin] {
+        sta::sta_to_db_pin [$path pin]
+    }]
 }
+
+# scan paths in the hold checks
+# The scan enable is freed for the rest of the round, so that the hold repair
+# below takes the shift paths into SE and SI with the rest. Their hold check
+# is the same in both modes, because it counts from the same port budget and
+# clock arrivals. The tree's shift session was the only other repair of these
+# paths, and in run 83 routing took scan_en to the fabric registers' SE pins
+# from there to +5.1 ps at TT. It is freed before the later-clock step,
+# because a change of case analysis after that step's edits crashed OpenSTA
+# (Search::deleteTags) in a trial on run 83's second round.
+unset_case_analysis $scan_enable
 
 # later capture clocks for the paths left
 # Sizing stops a few ps short on paths whose capture registers stand on the
@@ -288,9 +311,14 @@ if {$setup_miss} {
 # stays only where it raises the least setup slack of the register's paths,
 # in and out, and leaves the hold of its data input above the margin at both
 # corners, because hold repair can't buffer a path with little setup slack.
+# The paths into its scan data and scan enable pins have setup to spare and
+# are left to the hold repair below.
 # In run 55 the first round gave 32 registers of the scheduler such a buffer
 # of about 25 ps at SS, which took setup at SS from -11.2 to +14.1 ps, and
-# the routed round read +14.7 ps.
+# the routed round read +14.7 ps. A register takes up to
+# ECO_CLOCK_SKEW_BUFFERS such buffers in a chain in one round, one at a time
+# while its setup stays below the margin. With one a round, run 83's
+# bmu0/subset_relative[4][4] took one in each of four rounds, from -80.4 ps.
 
 # Each search frees the paths of the one before, so a slack is read at once.
 proc least_slack {args} {
@@ -324,43 +352,49 @@ proc port_register {inst} {
 
 if {$setup_miss} {
     set skew_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
-    set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+    set register_hold_margin [expr {$hold_margin * 1e-12}]
     set kept 0
+    set registers 0
     set tried 0
-    set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $setup_margin] {
-        sta::sta_to_db_pin [$path pin]
-    }]
     foreach endpoint $endpoints {
         set inst [$endpoint getInst]
         if {[[$endpoint getMTerm] getName] ne "D" || [$inst findITerm CLK] eq "NULL" || [is_clock_gate $inst]
                 || [port_register $inst]} {
             continue
         }
-        set before [register_setup $inst]
+        incr registers
         set clock_pin [$inst findITerm CLK]
-        set leaf [$clock_pin getNet]
-        set buffer [buffer_before $clock_pin $skew_master clock_skew_$::env(ECO_ROUND)_$tried]
-        incr tried
-        set after [register_setup $inst]
-        if {$after > $before + 1e-12 && [register_hold $inst] >= $hold_margin} {
+        set setup [register_setup $inst]
+        set start $setup
+        set added 0
+        while {$added < $::env(ECO_CLOCK_SKEW_BUFFERS) && $setup < $setup_margin * 1e-12} {
+            set leaf [$clock_pin getNet]
+            set buffer [buffer_before $clock_pin $skew_master clock_skew_$::env(ECO_ROUND)_$tried]
+            incr tried
+            set after [register_setup $inst]
+            if {$after <= $setup + 1e-12 || [register_hold $inst] < $register_hold_margin} {
+                set output [$clock_pin getNet]
+                $clock_pin disconnect
+                $clock_pin connect $leaf
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                break
+            }
             $buffer setDoNotTouch 1
+            incr added
+            set setup $after
+        }
+        if {$added} {
             incr kept
-            puts [format "eco: clock of %s later, least setup of its paths %.1f to %.1f ps" [$inst getName] \
-                [expr {$before * 1e12}] [expr {$after * 1e12}]]
-        } else {
-            set output [$clock_pin getNet]
-            $clock_pin disconnect
-            $clock_pin connect $leaf
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
+            puts [format "eco: clock of %s later by %d buffers, least setup of its paths %.1f to %.1f ps" [$inst getName] \
+                $added [expr {$start * 1e12}] [expr {$setup * 1e12}]]
         }
     }
-    puts "eco: $kept of $tried registers clocked later, setup [format %.1f [worst_slack -max -corner slow]] ps"
+    puts "eco: $kept of $registers registers clocked later with $tried buffers tried"
 }
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
         -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
     puts "eco: hold repair stopped: $message"
 }

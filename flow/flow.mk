@@ -249,11 +249,13 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 # reported in two more sessions, because reading the SPEF in the session
 # that had routed crashed OpenSTA in runs 71 and 73.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	ECO_CLOCK_SKEW_BUFFERS=$(ECO_CLOCK_SKEW_BUFFERS)
 define eco_round
 	$(call run_stage,$(1),extract$(2),INPUT_DB=$(3) SPEF_FILE=$(FLOW_BUILD)/$(1)/$(DESIGN).round$(2).spef \
 		openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,$(1),eco$(2),INPUT_DB=$(3) OUTPUT_DB=$(4) SDC_FILE=$(SDC_FILE) CORNER=both $(CTS_SETTINGS) \
-		ECO_ROUND=$(2) ECO_ROUNDS=$(5) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ECO_ROUND=$(2) ECO_ROUNDS=$(5) $(ECO_SETTINGS) \
 		ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER) \
 		SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
@@ -263,7 +265,7 @@ define eco_round
 endef
 $(eval $(call stage_inputs,eco,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(DROUTE_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
-	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
+	$(ECO_SETTINGS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	$(call eco_round,eco,1,$(DROUTE_DB),$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(ECO_ROUNDS))
 	$(call eco_round,eco,2,$(FLOW_BUILD)/eco/$(DESIGN).round1.odb,$(FLOW_BUILD)/eco/$(DESIGN).round2.odb,$(ECO_ROUNDS))
@@ -271,7 +273,7 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	$(call run_stage,eco,extract4,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef \
 		openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,eco,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) \
-		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
+		$(ECO_SETTINGS) ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef openroad -exit -no_splash flow/eco.tcl)
 
 # last round
@@ -285,13 +287,13 @@ ECO_LAST_ROUND := $(shell echo $$(($(ECO_ROUNDS) + 1)))
 ECO_LAST_DB := $(FLOW_BUILD)/eco_last/$(DESIGN).eco.odb
 $(eval $(call stage_inputs,eco_last,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
-	$(ECO_SETUP_MARGIN_PS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
+	$(ECO_SETTINGS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
 $(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
 	$(call eco_round,eco_last,$(ECO_LAST_ROUND),$(ECO_DB),$@,$(ECO_LAST_ROUND))
 	$(call run_stage,eco_last,extract_after,INPUT_DB=$@ \
 		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,eco_last,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
-		ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_SETTINGS) \
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef \
 		openroad -exit -no_splash flow/eco.tcl)
 
@@ -301,8 +303,7 @@ $(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
 MEND_DB := $(FLOW_BUILD)/mend/$(DESIGN).mend.odb
 $(eval $(call stage_inputs,mend,flow/mend.tcl flow/tree.tcl flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_LAST_DB),\
 	$(OPENROAD_VERSION) $(CLOCK_GATE_SPAN) $(MEND_CLOCK_SLEW_PS) $(MEND_MARKERS) $(MEND_MARKER_RADIUS) $(SIGNAL_LAYERS) \
-	$(CLOCK_ROUTING_LAYERS) \
-	$(ROUTE_ITERATIONS) $(REPAIR_ROUTE_ITERATIONS)))
+	$(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(REPAIR_ROUTE_ITERATIONS) $(ECO_SETTINGS)))
 $(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
 	$(call run_stage,mend,mend,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) \
 		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN) \
@@ -314,7 +315,7 @@ $(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
 	$(call run_stage,mend,extract,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
 		openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,mend,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
-		ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+		ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_SETTINGS) \
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
 		openroad -exit -no_splash flow/eco.tcl)
 

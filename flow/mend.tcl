@@ -153,6 +153,12 @@ foreach {x y} $::env(MEND_MARKERS) {
     puts "mend: marker at $x $y, $found pins of signal nets near it, V1 kept out there"
 }
 
+if {![dict size $changed]} {
+    puts "mend: nothing to mend, database passed on unchanged"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
+
 # legal places for the copies alone
 set locked {}
 foreach inst [$block getInsts] {
