@@ -183,8 +183,8 @@ strap about 44 mA into the block.
 
 The sign-off analysis places the VDD straps at 6.25 um and the VSS straps at
 18.75 um above the die's lower edge, and every 25 um from there. Each
-crossing with an M9 strap of the same net is a feed point, 155 for VDD and
-128 for VSS. Over nine placements of the chip's straps against the block, the
+crossing with an M9 strap of the same net is a feed point, 160 for VDD and
+132 for VSS. Over nine placements of the chip's straps against the block, the
 worst estimate was 1.80% on VSS (case G1).
 
 Bumps that land straight on the M9 straps are not enough. With 16 um bumps

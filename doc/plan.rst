@@ -769,8 +769,8 @@ chip's Pad straps as ideal feeds at every crossing with an M9 strap of the
 same net. ``FEED_PITCH``, ``FEED_VDD`` and ``FEED_VSS`` in
 ``flow/config.mk`` put them every 25 um for each net, VDD from 6.25 um and
 VSS from 18.75 um, and ``make flow-sources`` writes the crossings into
-``[power.sources]`` of the sign-off configuration, 155 for VDD (five straps)
-and 128 for VSS (four straps). Each Pad strap lies 12.5 um from the nearest
+``[power.sources]`` of the sign-off configuration, 160 for VDD (five straps)
+and 132 for VSS (four straps). Each Pad strap lies 12.5 um from the nearest
 strap of the other net.
 
 Each register file gets its Liberty power at the workload and the 2 mW that

@@ -107,27 +107,28 @@ VDD = [
   ["M9", 86.140, 6.250], ["M9", 92.620, 6.250], ["M9", 99.100, 6.250], ["M9", 105.580, 6.250], ["M9", 112.060, 6.250], ["M9", 118.540, 6.250],
   ["M9", 125.020, 6.250], ["M9", 131.500, 6.250], ["M9", 137.980, 6.250], ["M9", 144.460, 6.250], ["M9", 150.940, 6.250], ["M9", 157.420, 6.250],
   ["M9", 163.900, 6.250], ["M9", 170.380, 6.250], ["M9", 176.860, 6.250], ["M9", 183.340, 6.250], ["M9", 189.820, 6.250], ["M9", 196.300, 6.250],
-  ["M9", 202.780, 6.250], ["M9", 8.380, 31.250], ["M9", 14.860, 31.250], ["M9", 21.340, 31.250], ["M9", 27.820, 31.250], ["M9", 34.300, 31.250],
-  ["M9", 40.780, 31.250], ["M9", 47.260, 31.250], ["M9", 53.740, 31.250], ["M9", 60.220, 31.250], ["M9", 66.700, 31.250], ["M9", 73.180, 31.250],
-  ["M9", 79.660, 31.250], ["M9", 86.140, 31.250], ["M9", 92.620, 31.250], ["M9", 99.100, 31.250], ["M9", 105.580, 31.250], ["M9", 112.060, 31.250],
-  ["M9", 118.540, 31.250], ["M9", 125.020, 31.250], ["M9", 131.500, 31.250], ["M9", 137.980, 31.250], ["M9", 144.460, 31.250], ["M9", 150.940, 31.250],
-  ["M9", 157.420, 31.250], ["M9", 163.900, 31.250], ["M9", 170.380, 31.250], ["M9", 176.860, 31.250], ["M9", 183.340, 31.250], ["M9", 189.820, 31.250],
-  ["M9", 196.300, 31.250], ["M9", 202.780, 31.250], ["M9", 8.380, 56.250], ["M9", 14.860, 56.250], ["M9", 21.340, 56.250], ["M9", 27.820, 56.250],
-  ["M9", 34.300, 56.250], ["M9", 40.780, 56.250], ["M9", 47.260, 56.250], ["M9", 53.740, 56.250], ["M9", 60.220, 56.250], ["M9", 66.700, 56.250],
-  ["M9", 73.180, 56.250], ["M9", 79.660, 56.250], ["M9", 86.140, 56.250], ["M9", 92.620, 56.250], ["M9", 99.100, 56.250], ["M9", 105.580, 56.250],
-  ["M9", 112.060, 56.250], ["M9", 118.540, 56.250], ["M9", 125.020, 56.250], ["M9", 131.500, 56.250], ["M9", 137.980, 56.250], ["M9", 144.460, 56.250],
-  ["M9", 150.940, 56.250], ["M9", 157.420, 56.250], ["M9", 163.900, 56.250], ["M9", 170.380, 56.250], ["M9", 176.860, 56.250], ["M9", 183.340, 56.250],
-  ["M9", 189.820, 56.250], ["M9", 196.300, 56.250], ["M9", 202.780, 56.250], ["M9", 8.380, 81.250], ["M9", 14.860, 81.250], ["M9", 21.340, 81.250],
-  ["M9", 27.820, 81.250], ["M9", 34.300, 81.250], ["M9", 40.780, 81.250], ["M9", 47.260, 81.250], ["M9", 53.740, 81.250], ["M9", 60.220, 81.250],
-  ["M9", 66.700, 81.250], ["M9", 73.180, 81.250], ["M9", 79.660, 81.250], ["M9", 86.140, 81.250], ["M9", 92.620, 81.250], ["M9", 99.100, 81.250],
-  ["M9", 105.580, 81.250], ["M9", 112.060, 81.250], ["M9", 118.540, 81.250], ["M9", 125.020, 81.250], ["M9", 131.500, 81.250], ["M9", 137.980, 81.250],
-  ["M9", 144.460, 81.250], ["M9", 150.940, 81.250], ["M9", 157.420, 81.250], ["M9", 163.900, 81.250], ["M9", 170.380, 81.250], ["M9", 176.860, 81.250],
-  ["M9", 183.340, 81.250], ["M9", 189.820, 81.250], ["M9", 196.300, 81.250], ["M9", 202.780, 81.250], ["M9", 8.380, 106.250], ["M9", 14.860, 106.250],
-  ["M9", 21.340, 106.250], ["M9", 27.820, 106.250], ["M9", 34.300, 106.250], ["M9", 40.780, 106.250], ["M9", 47.260, 106.250], ["M9", 53.740, 106.250],
-  ["M9", 60.220, 106.250], ["M9", 66.700, 106.250], ["M9", 73.180, 106.250], ["M9", 79.660, 106.250], ["M9", 86.140, 106.250], ["M9", 92.620, 106.250],
-  ["M9", 99.100, 106.250], ["M9", 105.580, 106.250], ["M9", 112.060, 106.250], ["M9", 118.540, 106.250], ["M9", 125.020, 106.250], ["M9", 131.500, 106.250],
-  ["M9", 137.980, 106.250], ["M9", 144.460, 106.250], ["M9", 150.940, 106.250], ["M9", 157.420, 106.250], ["M9", 163.900, 106.250], ["M9", 170.380, 106.250],
-  ["M9", 176.860, 106.250], ["M9", 183.340, 106.250], ["M9", 189.820, 106.250], ["M9", 196.300, 106.250], ["M9", 202.780, 106.250],
+  ["M9", 202.780, 6.250], ["M9", 209.260, 6.250], ["M9", 8.380, 31.250], ["M9", 14.860, 31.250], ["M9", 21.340, 31.250], ["M9", 27.820, 31.250],
+  ["M9", 34.300, 31.250], ["M9", 40.780, 31.250], ["M9", 47.260, 31.250], ["M9", 53.740, 31.250], ["M9", 60.220, 31.250], ["M9", 66.700, 31.250],
+  ["M9", 73.180, 31.250], ["M9", 79.660, 31.250], ["M9", 86.140, 31.250], ["M9", 92.620, 31.250], ["M9", 99.100, 31.250], ["M9", 105.580, 31.250],
+  ["M9", 112.060, 31.250], ["M9", 118.540, 31.250], ["M9", 125.020, 31.250], ["M9", 131.500, 31.250], ["M9", 137.980, 31.250], ["M9", 144.460, 31.250],
+  ["M9", 150.940, 31.250], ["M9", 157.420, 31.250], ["M9", 163.900, 31.250], ["M9", 170.380, 31.250], ["M9", 176.860, 31.250], ["M9", 183.340, 31.250],
+  ["M9", 189.820, 31.250], ["M9", 196.300, 31.250], ["M9", 202.780, 31.250], ["M9", 209.260, 31.250], ["M9", 8.380, 56.250], ["M9", 14.860, 56.250],
+  ["M9", 21.340, 56.250], ["M9", 27.820, 56.250], ["M9", 34.300, 56.250], ["M9", 40.780, 56.250], ["M9", 47.260, 56.250], ["M9", 53.740, 56.250],
+  ["M9", 60.220, 56.250], ["M9", 66.700, 56.250], ["M9", 73.180, 56.250], ["M9", 79.660, 56.250], ["M9", 86.140, 56.250], ["M9", 92.620, 56.250],
+  ["M9", 99.100, 56.250], ["M9", 105.580, 56.250], ["M9", 112.060, 56.250], ["M9", 118.540, 56.250], ["M9", 125.020, 56.250], ["M9", 131.500, 56.250],
+  ["M9", 137.980, 56.250], ["M9", 144.460, 56.250], ["M9", 150.940, 56.250], ["M9", 157.420, 56.250], ["M9", 163.900, 56.250], ["M9", 170.380, 56.250],
+  ["M9", 176.860, 56.250], ["M9", 183.340, 56.250], ["M9", 189.820, 56.250], ["M9", 196.300, 56.250], ["M9", 202.780, 56.250], ["M9", 209.260, 56.250],
+  ["M9", 8.380, 81.250], ["M9", 14.860, 81.250], ["M9", 21.340, 81.250], ["M9", 27.820, 81.250], ["M9", 34.300, 81.250], ["M9", 40.780, 81.250],
+  ["M9", 47.260, 81.250], ["M9", 53.740, 81.250], ["M9", 60.220, 81.250], ["M9", 66.700, 81.250], ["M9", 73.180, 81.250], ["M9", 79.660, 81.250],
+  ["M9", 86.140, 81.250], ["M9", 92.620, 81.250], ["M9", 99.100, 81.250], ["M9", 105.580, 81.250], ["M9", 112.060, 81.250], ["M9", 118.540, 81.250],
+  ["M9", 125.020, 81.250], ["M9", 131.500, 81.250], ["M9", 137.980, 81.250], ["M9", 144.460, 81.250], ["M9", 150.940, 81.250], ["M9", 157.420, 81.250],
+  ["M9", 163.900, 81.250], ["M9", 170.380, 81.250], ["M9", 176.860, 81.250], ["M9", 183.340, 81.250], ["M9", 189.820, 81.250], ["M9", 196.300, 81.250],
+  ["M9", 202.780, 81.250], ["M9", 209.260, 81.250], ["M9", 8.380, 106.250], ["M9", 14.860, 106.250], ["M9", 21.340, 106.250], ["M9", 27.820, 106.250],
+  ["M9", 34.300, 106.250], ["M9", 40.780, 106.250], ["M9", 47.260, 106.250], ["M9", 53.740, 106.250], ["M9", 60.220, 106.250], ["M9", 66.700, 106.250],
+  ["M9", 73.180, 106.250], ["M9", 79.660, 106.250], ["M9", 86.140, 106.250], ["M9", 92.620, 106.250], ["M9", 99.100, 106.250], ["M9", 105.580, 106.250],
+  ["M9", 112.060, 106.250], ["M9", 118.540, 106.250], ["M9", 125.020, 106.250], ["M9", 131.500, 106.250], ["M9", 137.980, 106.250], ["M9", 144.460, 106.250],
+  ["M9", 150.940, 106.250], ["M9", 157.420, 106.250], ["M9", 163.900, 106.250], ["M9", 170.380, 106.250], ["M9", 176.860, 106.250], ["M9", 183.340, 106.250],
+  ["M9", 189.820, 106.250], ["M9", 196.300, 106.250], ["M9", 202.780, 106.250], ["M9", 209.260, 106.250],
 ]
 VSS = [
   ["M9", 5.140, 18.750], ["M9", 11.620, 18.750], ["M9", 18.100, 18.750], ["M9", 24.580, 18.750], ["M9", 31.060, 18.750], ["M9", 37.540, 18.750],
@@ -135,21 +136,21 @@ VSS = [
   ["M9", 82.900, 18.750], ["M9", 89.380, 18.750], ["M9", 95.860, 18.750], ["M9", 102.340, 18.750], ["M9", 108.820, 18.750], ["M9", 115.300, 18.750],
   ["M9", 121.780, 18.750], ["M9", 128.260, 18.750], ["M9", 134.740, 18.750], ["M9", 141.220, 18.750], ["M9", 147.700, 18.750], ["M9", 154.180, 18.750],
   ["M9", 160.660, 18.750], ["M9", 167.140, 18.750], ["M9", 173.620, 18.750], ["M9", 180.100, 18.750], ["M9", 186.580, 18.750], ["M9", 193.060, 18.750],
-  ["M9", 199.540, 18.750], ["M9", 206.020, 18.750], ["M9", 5.140, 43.750], ["M9", 11.620, 43.750], ["M9", 18.100, 43.750], ["M9", 24.580, 43.750],
-  ["M9", 31.060, 43.750], ["M9", 37.540, 43.750], ["M9", 44.020, 43.750], ["M9", 50.500, 43.750], ["M9", 56.980, 43.750], ["M9", 63.460, 43.750],
-  ["M9", 69.940, 43.750], ["M9", 76.420, 43.750], ["M9", 82.900, 43.750], ["M9", 89.380, 43.750], ["M9", 95.860, 43.750], ["M9", 102.340, 43.750],
-  ["M9", 108.820, 43.750], ["M9", 115.300, 43.750], ["M9", 121.780, 43.750], ["M9", 128.260, 43.750], ["M9", 134.740, 43.750], ["M9", 141.220, 43.750],
-  ["M9", 147.700, 43.750], ["M9", 154.180, 43.750], ["M9", 160.660, 43.750], ["M9", 167.140, 43.750], ["M9", 173.620, 43.750], ["M9", 180.100, 43.750],
-  ["M9", 186.580, 43.750], ["M9", 193.060, 43.750], ["M9", 199.540, 43.750], ["M9", 206.020, 43.750], ["M9", 5.140, 68.750], ["M9", 11.620, 68.750],
-  ["M9", 18.100, 68.750], ["M9", 24.580, 68.750], ["M9", 31.060, 68.750], ["M9", 37.540, 68.750], ["M9", 44.020, 68.750], ["M9", 50.500, 68.750],
-  ["M9", 56.980, 68.750], ["M9", 63.460, 68.750], ["M9", 69.940, 68.750], ["M9", 76.420, 68.750], ["M9", 82.900, 68.750], ["M9", 89.380, 68.750],
-  ["M9", 95.860, 68.750], ["M9", 102.340, 68.750], ["M9", 108.820, 68.750], ["M9", 115.300, 68.750], ["M9", 121.780, 68.750], ["M9", 128.260, 68.750],
-  ["M9", 134.740, 68.750], ["M9", 141.220, 68.750], ["M9", 147.700, 68.750], ["M9", 154.180, 68.750], ["M9", 160.660, 68.750], ["M9", 167.140, 68.750],
-  ["M9", 173.620, 68.750], ["M9", 180.100, 68.750], ["M9", 186.580, 68.750], ["M9", 193.060, 68.750], ["M9", 199.540, 68.750], ["M9", 206.020, 68.750],
-  ["M9", 5.140, 93.750], ["M9", 11.620, 93.750], ["M9", 18.100, 93.750], ["M9", 24.580, 93.750], ["M9", 31.060, 93.750], ["M9", 37.540, 93.750],
-  ["M9", 44.020, 93.750], ["M9", 50.500, 93.750], ["M9", 56.980, 93.750], ["M9", 63.460, 93.750], ["M9", 69.940, 93.750], ["M9", 76.420, 93.750],
-  ["M9", 82.900, 93.750], ["M9", 89.380, 93.750], ["M9", 95.860, 93.750], ["M9", 102.340, 93.750], ["M9", 108.820, 93.750], ["M9", 115.300, 93.750],
-  ["M9", 121.780, 93.750], ["M9", 128.260, 93.750], ["M9", 134.740, 93.750], ["M9", 141.220, 93.750], ["M9", 147.700, 93.750], ["M9", 154.180, 93.750],
-  ["M9", 160.660, 93.750], ["M9", 167.140, 93.750], ["M9", 173.620, 93.750], ["M9", 180.100, 93.750], ["M9", 186.580, 93.750], ["M9", 193.060, 93.750],
-  ["M9", 199.540, 93.750], ["M9", 206.020, 93.750],
+  ["M9", 199.540, 18.750], ["M9", 206.020, 18.750], ["M9", 212.500, 18.750], ["M9", 5.140, 43.750], ["M9", 11.620, 43.750], ["M9", 18.100, 43.750],
+  ["M9", 24.580, 43.750], ["M9", 31.060, 43.750], ["M9", 37.540, 43.750], ["M9", 44.020, 43.750], ["M9", 50.500, 43.750], ["M9", 56.980, 43.750],
+  ["M9", 63.460, 43.750], ["M9", 69.940, 43.750], ["M9", 76.420, 43.750], ["M9", 82.900, 43.750], ["M9", 89.380, 43.750], ["M9", 95.860, 43.750],
+  ["M9", 102.340, 43.750], ["M9", 108.820, 43.750], ["M9", 115.300, 43.750], ["M9", 121.780, 43.750], ["M9", 128.260, 43.750], ["M9", 134.740, 43.750],
+  ["M9", 141.220, 43.750], ["M9", 147.700, 43.750], ["M9", 154.180, 43.750], ["M9", 160.660, 43.750], ["M9", 167.140, 43.750], ["M9", 173.620, 43.750],
+  ["M9", 180.100, 43.750], ["M9", 186.580, 43.750], ["M9", 193.060, 43.750], ["M9", 199.540, 43.750], ["M9", 206.020, 43.750], ["M9", 212.500, 43.750],
+  ["M9", 5.140, 68.750], ["M9", 11.620, 68.750], ["M9", 18.100, 68.750], ["M9", 24.580, 68.750], ["M9", 31.060, 68.750], ["M9", 37.540, 68.750],
+  ["M9", 44.020, 68.750], ["M9", 50.500, 68.750], ["M9", 56.980, 68.750], ["M9", 63.460, 68.750], ["M9", 69.940, 68.750], ["M9", 76.420, 68.750],
+  ["M9", 82.900, 68.750], ["M9", 89.380, 68.750], ["M9", 95.860, 68.750], ["M9", 102.340, 68.750], ["M9", 108.820, 68.750], ["M9", 115.300, 68.750],
+  ["M9", 121.780, 68.750], ["M9", 128.260, 68.750], ["M9", 134.740, 68.750], ["M9", 141.220, 68.750], ["M9", 147.700, 68.750], ["M9", 154.180, 68.750],
+  ["M9", 160.660, 68.750], ["M9", 167.140, 68.750], ["M9", 173.620, 68.750], ["M9", 180.100, 68.750], ["M9", 186.580, 68.750], ["M9", 193.060, 68.750],
+  ["M9", 199.540, 68.750], ["M9", 206.020, 68.750], ["M9", 212.500, 68.750], ["M9", 5.140, 93.750], ["M9", 11.620, 93.750], ["M9", 18.100, 93.750],
+  ["M9", 24.580, 93.750], ["M9", 31.060, 93.750], ["M9", 37.540, 93.750], ["M9", 44.020, 93.750], ["M9", 50.500, 93.750], ["M9", 56.980, 93.750],
+  ["M9", 63.460, 93.750], ["M9", 69.940, 93.750], ["M9", 76.420, 93.750], ["M9", 82.900, 93.750], ["M9", 89.380, 93.750], ["M9", 95.860, 93.750],
+  ["M9", 102.340, 93.750], ["M9", 108.820, 93.750], ["M9", 115.300, 93.750], ["M9", 121.780, 93.750], ["M9", 128.260, 93.750], ["M9", 134.740, 93.750],
+  ["M9", 141.220, 93.750], ["M9", 147.700, 93.750], ["M9", 154.180, 93.750], ["M9", 160.660, 93.750], ["M9", 167.140, 93.750], ["M9", 173.620, 93.750],
+  ["M9", 180.100, 93.750], ["M9", 186.580, 93.750], ["M9", 193.060, 93.750], ["M9", 199.540, 93.750], ["M9", 206.020, 93.750], ["M9", 212.500, 93.750],
 ]
