@@ -66,7 +66,7 @@ power-classes: $(FINAL_DB)
 # the target fails at the end if any of them failed.
 final-checks: $(FINAL_GDS) $(CTS_TIMING_REPORTS)
 	@status=0; \
-	INPUT_DB=$(MEND_DB) CHAIN_FILE=$(FLOW_BUILD)/cts/scan_chains.txt REGION_LIMIT=$(REGION_LIMIT) \
+	INPUT_DB=$(ECO_LAST_DB) CHAIN_FILE=$(FLOW_BUILD)/cts/scan_chains.txt REGION_LIMIT=$(REGION_LIMIT) \
 		MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$(SCAN_CHAINS) openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	SLVT_INPUT=$(FINAL_DB) openroad -exit -no_splash scripts/count_slvt.tcl || status=1; \
 	scripts/scan_shift.sh $(FINAL_DB) $(FLOW_BUILD)/cts/scan_chains.txt || status=1; \

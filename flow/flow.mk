@@ -276,20 +276,39 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 		$(ECO_SETTINGS) ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) \
 		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef openroad -exit -no_splash flow/eco.tcl)
 
+# mends on the routed database
+# Clock gate groups that end over the tree's span get a copy of their gate,
+# and the nets at the sign-off's rule markers are routed again (flow/mend.tcl).
+# The mends come ahead of the last round, which then repairs what they change
+# on extracted wires. Made after it in run 85, the two gate copies took hold
+# at FF from +12.0 to +7.8 ps.
+MEND_DB := $(FLOW_BUILD)/mend/$(DESIGN).mend.odb
+$(eval $(call stage_inputs,mend,flow/mend.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_DB),\
+	$(OPENROAD_VERSION) $(CLOCK_GATE_SPAN) $(MEND_CLOCK_SLEW_PS) $(MEND_MARKERS) $(MEND_MARKER_RADIUS) $(SIGNAL_LAYERS) \
+	$(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(REPAIR_ROUTE_ITERATIONS)))
+$(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
+	$(call run_stage,mend,mend,INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) \
+		SPEF_FILE=$(FLOW_BUILD)/eco/$(DESIGN).round4.spef CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN) \
+		MEND_CLOCK_SLEW_PS=$(MEND_CLOCK_SLEW_PS) \
+		MEND_MARKERS="$(MEND_MARKERS)" MEND_MARKER_RADIUS=$(MEND_MARKER_RADIUS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+		CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) DRC_REPORT=$(FLOW_BUILD)/mend/route_drc.rpt \
+		ANTENNA_REPORT=$(FLOW_BUILD)/mend/antenna.rpt openroad -exit -no_splash flow/mend.tcl)
+
 # last round
-# One more round of the same repair on the rounds' result, in a stage of its
-# own, so that a layout whose rounds left setup below the margin is mended
-# without the rounds being run again. It passes the database on unchanged
-# where nothing is left to repair. In run 83 the third round left setup at SS
-# at -3.1 ps, on a branch-metric register whose clock had room for one more
-# buffer.
+# One more round of the same repair on the mended database, in a stage of its
+# own, so that the mends and a layout whose rounds left setup below the
+# margin are repaired without the rounds being run again. It passes the
+# database on unchanged where nothing is left to repair. In run 83 the third
+# round left setup at SS at -3.1 ps, on a branch-metric register whose clock
+# had room for one more buffer.
 ECO_LAST_ROUND := $(shell echo $$(($(ECO_ROUNDS) + 1)))
 ECO_LAST_DB := $(FLOW_BUILD)/eco_last/$(DESIGN).eco.odb
-$(eval $(call stage_inputs,eco_last,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_DB),\
+$(eval $(call stage_inputs,eco_last,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(MEND_DB),\
 	$(OPENROAD_VERSION) $(SIGNAL_LAYERS) $(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS) $(REPAIR_ROUTE_ITERATIONS) \
 	$(ECO_SETTINGS) $(ECO_ROUTE_ATTEMPTS) $(ELECTRICAL_MARGIN_PERCENT) $(ECO_ELECTRICAL_BUFFER) $(CTS_SETTINGS)))
 $(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
-	$(call eco_round,eco_last,$(ECO_LAST_ROUND),$(ECO_DB),$@,$(ECO_LAST_ROUND))
+	$(call eco_round,eco_last,$(ECO_LAST_ROUND),$(MEND_DB),$@,$(ECO_LAST_ROUND))
 	$(call run_stage,eco_last,extract_after,INPUT_DB=$@ \
 		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef openroad -exit -no_splash flow/extract.tcl)
 	$(call run_stage,eco_last,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
@@ -297,36 +316,14 @@ $(ECO_LAST_DB): $(FLOW_BUILD)/eco_last/inputs.sha256
 		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef \
 		openroad -exit -no_splash flow/eco.tcl)
 
-# mends on the routed database
-# Clock gate groups that end over the tree's span get a copy of their gate,
-# and the nets at the sign-off's rule markers are routed again (flow/mend.tcl).
-MEND_DB := $(FLOW_BUILD)/mend/$(DESIGN).mend.odb
-$(eval $(call stage_inputs,mend,flow/mend.tcl flow/tree.tcl flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_LAST_DB),\
-	$(OPENROAD_VERSION) $(CLOCK_GATE_SPAN) $(MEND_CLOCK_SLEW_PS) $(MEND_MARKERS) $(MEND_MARKER_RADIUS) $(SIGNAL_LAYERS) \
-	$(CLOCK_ROUTING_LAYERS) $(ROUTE_ITERATIONS) $(REPAIR_ROUTE_ITERATIONS) $(ECO_SETTINGS)))
-$(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
-	$(call run_stage,mend,mend,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ SDC_FILE=$(SDC_FILE) \
-		SPEF_FILE=$(FLOW_BUILD)/eco_last/$(DESIGN).after.spef CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN) \
-		MEND_CLOCK_SLEW_PS=$(MEND_CLOCK_SLEW_PS) \
-		MEND_MARKERS="$(MEND_MARKERS)" MEND_MARKER_RADIUS=$(MEND_MARKER_RADIUS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
-		CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-		REPAIR_ROUTE_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) DRC_REPORT=$(FLOW_BUILD)/mend/route_drc.rpt \
-		ANTENNA_REPORT=$(FLOW_BUILD)/mend/antenna.rpt openroad -exit -no_splash flow/mend.tcl)
-	$(call run_stage,mend,extract,INPUT_DB=$@ SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
-		openroad -exit -no_splash flow/extract.tcl)
-	$(call run_stage,mend,report,INPUT_DB=$@ SDC_FILE=$(SDC_FILE) CORNER=both ECO_ROUND=$(ECO_LAST_ROUND) \
-		ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_SETTINGS) \
-		ELECTRICAL_MARGIN_PERCENT=$(ELECTRICAL_MARGIN_PERCENT) SPEF_FILE=$(FLOW_BUILD)/mend/$(DESIGN).spef \
-		openroad -exit -no_splash flow/eco.tcl)
-
 # fill, final database, DEF and netlist
 FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).final.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).final.def
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).final.v
 FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
-$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(MEND_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
+$(eval $(call stage_inputs,final,flow/final.tcl $(OPENROAD_COMMON) $(ECO_LAST_DB),$(OPENROAD_VERSION) $(FILL_CELLS)))
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_stage,final,final,INPUT_DB=$(MEND_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
+	$(call run_stage,final,final,INPUT_DB=$(ECO_LAST_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) \
 		OUTPUT_NETLIST=$(FINAL_NETLIST) FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 		openroad -exit -no_splash flow/final.tcl)
 
