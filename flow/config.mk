@@ -130,8 +130,10 @@ ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # mends
 # Nets with a pin at a sign-off rule marker (x and y in um) are routed again
-# with V1 kept out within the radius. None is listed.
-MEND_MARKERS ?=
+# with V1 kept out within the radius. The marker is the V1.S.2 corner
+# spacing of run 85's sign-off, between the V1 vias of the CLK and GCLK pins
+# of one merge unit clock gate.
+MEND_MARKERS ?= 82.08 34.19
 MEND_MARKER_RADIUS ?= 0.1
 MEND_CLOCK_SLEW_PS ?= 66
 
