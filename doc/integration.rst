@@ -183,8 +183,8 @@ strap about 44 mA into the block.
 
 The sign-off analysis places the VDD straps at 6.25 um and the VSS straps at
 18.75 um above the die's lower edge, and every 25 um from there. Each
-crossing with an M9 strap of the same net is a feed point, 160 for VDD and
-132 for VSS. Over nine placements of the chip's straps against the block, the
+crossing with an M9 strap of the same net is a feed point, 155 for VDD and
+128 for VSS. Over nine placements of the chip's straps against the block, the
 worst estimate was 1.80% on VSS (case G1).
 
 Bumps that land straight on the M9 straps are not enough. With 16 um bumps
@@ -404,40 +404,72 @@ Changes in release 1.1.1
 
 Release 1.1.1 decodes every window that the enable rules allow and answers
 a CLEAR by whether the core took it in reset. Its ports, pin placement
-script, outline, supply feed, decision latency and register map are those of
-release 1.1, and its ID is the same.
+script, supply feed pitch, decision latency and register map are those of
+release 1.1, and its ID is the same. Its outline is sized for its own
+netlist at 52%, so it is 4.05 um wider than release 1.1's.
 
-=======================  ================================  ================================
-item                     release 1.1                       release 1.1.1
-=======================  ================================  ================================
-disables of one port     at least 256 cycles apart         at least 512 cycles apart
-enable after hresetn     no rule                           256 cycles after ``hresetn``
-                                                           rises
-CLEAR pending while the  ERROR once CORE_RESET sets,       ERROR if the core took it in
-core enters or leaves    even after it cleared             reset, OKAY if it took it out of
-reset                                                      reset and cleared
-scan chains 0 to 14      617 or 618 flops                  633 or 634 flops
-scan chain 15 (hclk)     73 flops, inverted                73 flops, inverted
-=======================  ================================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.1.1
+   * - disables of one port
+     - at least 256 cycles apart
+     - at least 512 cycles apart
+   * - enable after hresetn
+     - no rule
+     - 256 cycles after ``hresetn`` rises
+   * - CLEAR pending while the core enters or leaves reset
+     - ERROR once CORE_RESET sets, even after it cleared
+     - ERROR if the core took it in reset, OKAY if it took it out of reset and cleared
+   * - scan chains 0 to 14
+     - 617 or 618 flops
+     - 633 or 634 flops
+   * - scan chain 15 (hclk)
+     - 73 flops, inverted
+     - 73 flops, inverted
+   * - abstract
+     - 213.786 x 113.4 um
+     - 217.836 x 113.4 um
+   * - core
+     - 205.146 x 104.76 um
+     - 209.196 x 104.76 um
+   * - feed points of the sign-off's drop analysis
+     - 155 on VDD, 128 on VSS
+     - 160 on VDD, 132 on VSS
+
+The pins stand on the same layers and edges as in release 1.1. Their
+positions in the 1.1.1 abstract, from the block's lower left corner, are
+these:
+
+=====================================================  ======  =====  ================
+pins                                                   edge    layer  position, um
+=====================================================  ======  =====  ================
+``sym0_*``, ``sym1_*``                                 west    M4     y 56.9 to 63.8
+``dec0_*``, ``dec1_*``                                 east    M4     y 58.1 to 61.1
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south   M5     x 94.2 to 97.4
+``rst_n``, ``clk``, ``hclk``, ``hresetn``              south   M5     x 108.8 to 109.1
+``ahb_*``                                              south   M5     x 114.9 to 123.1
+=====================================================  ======  =====  ================
 
 Software written for release 1.1 must space its disables of one port by 512
 cycles and wait after a fabric reset before it enables a port. The layout is
 new, so the tester's patterns must be generated again from its chain file,
 and the timing model and netlist views must be taken from the 1.1.1 build.
-Its clock arrivals on the extracted routes (run 83, after the mend stage)
-are these.
+Its clock arrivals on the extracted routes of run 85, after the last ECO
+round, are these.
 
 ===========  ======  ========  =================================  ==========================
 clock        port    period    register clock arrival at SS       register clock arrival at FF
 ===========  ======  ========  =================================  ==========================
-core         clk     1.111 ns  344.4 to 506.4 ps, mean 373.1 ps   183.9 to 277.9 ps, mean 202.3 ps
-fabric       hclk    3.333 ns  387.5 to 394.1 ps, mean 390.3 ps   204.7 to 209.3 ps, mean 206.9 ps
+core         clk     1.111 ns  347.7 to 412.9 ps, mean 382.3 ps   188.4 to 224.2 ps, mean 206.7 ps
+fabric       hclk    3.333 ns  387.1 to 400.5 ps, mean 394.7 ps   205.0 to 213.9 ps, mean 210.1 ps
 ===========  ======  ========  =================================  ==========================
 
-The latest ``clk`` arrivals are registers that the ECO gave up to four
-buffers of their own in front of their clock pins, to meet setup. The LEF
-abstract and the timing models of release 1.1 were not kept, so they were
-not compared with release 1.1.1's.
+No register has a clock buffer of its own from the ECO in this layout. The
+LEF abstract and the timing models of release 1.1 were not kept, so they
+were not compared with release 1.1.1's.
 
 Changes in release 1.2
 ======================

@@ -626,23 +626,30 @@ The cells that drive clock nets are kept out of every repair after the tree,
 because a swap to LVT moved whole branches by up to 100 ps. The clock gates
 alone are open to the repairs, which must buffer their enable nets.
 
-The ECO stage gives a register its own ``BUFx12`` in front of its clock pin
-where sizing leaves a path into it below the setup margin. The buffer, about
-25 ps at SS, stays only where the least setup slack of the register's paths
-in and out rises and the hold slack of its data pin stays at 10 ps or more at
-SS and FF. A register on a path from an input port or to an output port is
-never moved, because the sign-off measures the port skew on those registers.
-The ECO runs three rounds and then one more in a stage of its own, so that a
-register still short after the third round can take one more buffer without
-the rounds being run again.
+The ECO stage repairs setup at SS to 25 ps and hold at SS and FF to 12 ps,
+above the release's margins of 20 ps and 10 ps, because the nets that a
+round routes again come out longer than the repair estimates, and the
+sign-off also times TT, which the flow does not. Its hold repair frees
+``scan_en``, so that the shift paths into the scan enable and scan data pins
+are repaired with the function paths.
 
-A last stage mends what the sign-off finds on the routed database. A gate
-group that ends over the tree's 30 um span and whose clock pins read more
-than 66 ps of slew at SS on the extracted wires gets a copy of its gate for
-the part of its loads beyond the widest gap, because such a group broke the
-60 ps clock slew limit at TT in run 83. The nets at the deck's rule markers
-that the configuration lists are routed again, with V1 kept out around each
-marker while they are routed.
+Where sizing leaves a path into a register below the setup margin, the
+register gets a ``BUFx12`` of its own in front of its clock pin, up to three
+in a chain in one round. Each buffer, about 25 ps at SS, stays only where
+the least setup slack of the register's paths in and out rises and the hold
+slack of its data pin stays at 12 ps or more at SS and FF. A register on a
+path from an input port or to an output port is never moved, because the
+sign-off measures the port skew on those registers. The ECO runs three
+rounds, then the mends below, and then one more round in a stage of its
+own, which repairs what the mends changed.
+
+The mends act on the routed database. A gate group that ends over the
+tree's 30 um span and whose clock pins read more than 66 ps of slew at SS on
+the extracted wires gets a copy of its gate for the part of its loads
+beyond the widest gap, because such a group broke the 60 ps clock slew
+limit at TT in run 83. The nets at the deck's rule markers that the
+configuration lists are routed again, with V1 kept out around each marker
+while they are routed.
 
 The figures of the tree as built in run 78, the build of release 1.1, stand
 beside release 1.0's (run 57) and run 70's, the first run of a tree
@@ -821,7 +828,7 @@ and ID. The scheduler keeps four ready windows a port (see "Engines and
 scheduling"), and a CLEAR's response follows the core's own answer, as the
 interface specification's AHB-Lite behaviour gives. The interface's rules
 for disabling ports changed with it. Release 1.1.1 is a new layout of the
-whole block from the mended RTL, with release 1.1's flow.
+whole block from the mended RTL, in an outline sized for it at 52%.
 
 Revision 1.2 adds the COLLIDED register and CLEAR bit 11 and changes the ID,
 as the interface specification's Revisions section gives. Nothing else of

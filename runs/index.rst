@@ -95,6 +95,7 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 82     bb8b4e8    eco     +0.022      0.0         +0.010  0         0      n/a         r16_release_1_2
 83     5d7fcc1    final   +0.017      0.0         +0.010  0         0      8,763       r17_release_1_1_1
 84     c12e260    stress  n/a         n/a         n/a     n/a       n/a    n/a         r17_release_1_1_1
+85     a551d8e    final   +0.026      0.0         +0.026  0         0      8,714       r18_outline_and_margins
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

@@ -10,7 +10,7 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed_1_1_1.png)
 
-The picture is the routed layout of run 83, release 1.1.1.
+The picture is the routed layout of run 85, release 1.1.1.
 `runs/layout_routed.png` is run 78's, the database of release 1.1, and
 `runs/layout_routed_1_2.png` run 82's, the ECO of revision 1.2 on it.
 `runs/r46_congestion.png` is the global route's congestion of run 46, from
@@ -19,9 +19,9 @@ the flow of release 1.0.
 Release 1.1.1 mends two faults of release 1.1: a closed window was lost when
 a port's two ready entries were taken, and a CLEAR that a short core reset
 overlapped could clear and still get ERROR. It is a new layout of the whole
-block from the mended RTL with release 1.1's flow, run 83, signed off with
-SIGNOFF PASS and every project check passing in `make signoff
-RECORD=--record`. The figures below are run 83's.
+block from the mended RTL, in an outline sized for it at 52%, run 85,
+signed off with SIGNOFF PASS and every project check passing in `make
+signoff RECORD=--record`. The figures below are run 85's.
 
 ## Releases
 
@@ -32,31 +32,35 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
-| 1.1.1 | bb2cf0a | signed off on run 83's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
+| 1.1.1 | the commit that adds `runs/r18_outline_and_margins.rst` | signed off on run 85's build, see "Release 1.1.1"; no clean rebuild from its commit yet |
 | 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
+
+Commit bb2cf0a, the first layout of release 1.1.1 (run 83), started at
+53.05% of release 1.1's outline and met setup and hold with less margin
+than release 1.1. Run 85's layout replaces it.
 
 ## Targets and results
 
-| target | required | release 1.1.1 (run 83) | state |
+| target | required | release 1.1.1 (run 85) | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +16.8 ps, TNS 0 | met |
-| scan shift | 100 MHz | setup met at every corner, least 4.74 ns at SS | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +5.1 ps least, shift mode at TT (+10.1 in func at FF) | met |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +26.5 ps, TNS 0 | met |
+| scan shift | 100 MHz | setup met at every corner, least 4.92 ns at SS | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +11.8 ps least, `sym0_sample[3]` into `bmu0` at FF in both modes | met |
 | slew and capacitance | Liberty and sign-off limits | no pin over a limit | met |
-| clock tree | sign-off's skew and slew limits | port skew 21.4 ps at SS (limit 55.6 ps), clock slew 57.2 ps at TT (limit 60 ps) | met |
-| SLVT instances | 0 | 0 of 121,982 cells of the final layout, tree and hold buffers included | met |
+| clock tree | sign-off's skew and slew limits | port skew 34.5 ps at SS (limit 55.6 ps), clock slew 49.1 ps at TT (limit 60 ps) | met |
+| SLVT instances | 0 | 0 of 125,070 cells of the final layout, tree and hold buffers included | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
 | cells | about 50,000 | 51,584 synthesized, 51,429 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 53.05% at the floorplan, 61.5% placed and routed | missed by 1.05 points, see `utilization` in `signoff/pending` |
-| outline | near 2:1, long east-west | 205.15 x 104.76 um core, die 24,243 um2 | met |
-| static IR drop | 3% per rail | 0.83% | met |
+| starting utilization | 52% | 52.0% at the floorplan, 59.4% placed and routed | met |
+| outline | near 2:1, long east-west | 209.20 x 104.76 um core, die 24,703 um2 (limit 24,750 um2) | met |
+| static IR drop | 3% per rail | 0.90% | met |
 | DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation | met |
 | LVS | clean | no short and no open, and every database wire in the stream | met |
 | equivalence, RTL comparison, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 91.2 mW, an estimate on the typical-only register file models | no limit set |
+| power on the bench's workload | reported | 89.7 mW, an estimate on the typical-only register file models | no limit set |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
@@ -86,32 +90,40 @@ fail on disables 256 cycles apart. The records are
 `runs/r17_release_1_1_1.rst` and rows F1 to F4 and V1 to V5 of the design
 review record.
 
-Run 83 built the layout from an empty build folder. The ECO's three rounds
-left setup at SS at -3.1 ps, so a fourth round became a stage of its own,
-and a mend stage after it copies a clock gate whose group ended over the
-tree's span and routes again the nets at the deck's rule marker (commits
-d41aa5c and 5d7fcc1). Its figures beside release 1.1's:
+Run 83 laid out the mended RTL in release 1.1's outline, where it started
+at 53.05%, and closed with setup at +16.8 ps and hold at +5.1 ps, below
+release 1.1's margins. Run 85 is the release's layout now
+(`runs/r18_outline_and_margins.rst`). The floorplan script sizes the core
+from the synthesized netlist at 52% again, within the locked die area goal
+of 24,750 um2 (commit f1d5a04). The ECO repairs hold to 12 ps with the scan
+paths freed, setup to 25 ps, and may give a register up to three later-clock
+buffers a round (commit 5b23397). The mend stage comes ahead of a last ECO
+round, which repairs what it changes (commit a2ce511). Its figures beside
+release 1.1's and run 83's:
 
-| figure | 1.1 (run 78) | 1.1.1 (run 83) |
-|---|---|---|
-| setup at SS | +21.7 ps | +16.8 ps |
-| hold, worst corner and mode | +10.1 ps | +5.1 ps |
-| clock slew at TT (limit 60 ps) | 58.9 ps | 57.2 ps |
-| port skew at SS | 32.2 ps | 21.4 ps |
-| total power at the workload | 90.2 mW | 91.2 mW |
-| cells that drive clock nets | 9.09 mW | 8.96 mW |
-| static IR drop | 1.35% | 0.83% |
-| starting utilization | 52.0% | 53.05% |
-| synthesized cells (sign-off count) | 50,248 | 51,584 |
+| figure | 1.1 (run 78) | run 83 | 1.1.1 (run 85) |
+|---|---|---|---|
+| starting utilization | 52.0% | 53.05% | 52.0% |
+| die area | 24,243 um2 | 24,243 um2 | 24,703 um2 |
+| setup at SS | +21.7 ps | +16.8 ps | +26.5 ps |
+| hold, worst corner and mode | +10.1 ps | +5.1 ps | +11.8 ps |
+| clock slew at TT (limit 60 ps) | 58.9 ps | 57.2 ps | 49.1 ps |
+| port skew at SS | 32.2 ps | 21.4 ps | 34.5 ps |
+| total power at the workload | 90.2 mW | 91.2 mW | 89.7 mW |
+| static IR drop | 1.35% | 0.83% | 0.90% |
+| cell area, placed | 8,527 um2 | 8,763 um2 | 8,714 um2 |
+| synthesized cells (sign-off count) | 50,248 | 51,584 | 51,584 |
 
-Setup and hold are met but below release 1.1's margins of 20 ps and 10 ps,
-which were that release's targets. `make signoff RECORD=--record` on run
-83's build, after the mend stage, ended SIGNOFF PASS with 28 checks passed,
-and make ended with status 0, so the four-state check, the floorplan check,
-the SLVT count and the scan shift of all 16 chains passed too. The two sign-
-offs before it failed on clock slew at TT and on one V1.S.2 marker, which
-the mend stage took away (`runs/r17_release_1_1_1.rst`). The worst paths are
-in `runs/r83_paths.txt`.
+`make signoff RECORD=--record` at commit a551d8e on run 85's build ended
+SIGNOFF PASS with 28 checks passed, and make reported no failed target, so
+the four-state check, the floorplan check, the SLVT count and the scan
+shift of all 16 chains passed too. The sign-off before it failed on one
+V1.S.2 marker, which the mend stage took away. The worst paths are in
+`runs/r85_paths.txt`.
+
+The ECO of revision 1.2 runs from commit 553d970 (see "Revision 1.2"), and
+the mend of run 83's rule marker from commit bb2cf0a. Neither is part of
+this commit's build.
 
 ## Hand-off
 
@@ -155,7 +167,7 @@ gates the register file wrappers' macro clocks by their enables, and a
 window closed early writes no store entry beyond its symbols. The reason is
 release 1.0's power report, in which the register files' clock pins drew
 87.3 of the 156.5 mW. Commit eaae3b9 mends the two faults of release 1.1,
-and the mended RTL starts at 53.05% of the frozen outline.
+and the outline is sized from the mended RTL at 52%.
 
 ## Targets of release 1.1
 
@@ -246,7 +258,7 @@ check after reset, the function part of the sign-off with coverage and
 mutants in CI, the SLVT-free library set-up, the constraints of both modes,
 the flow from synthesis to GDS and the hand-off views, the scan shift
 simulation through all 16 chains, and a whole sign-off of the routed layout
-(run 57 for 1.0, run 78 for 1.1, run 83 for 1.1.1, see above).
+(run 57 for 1.0, run 78 for 1.1, run 85 for 1.1.1, see above).
 
 ## Closure from the first full pass to release 1.0
 
@@ -276,16 +288,17 @@ placement. The grid has M8 straps over every rail and over the register
 files' stripes, and the integration notes require the chip to feed it from
 Pad straps every 25 um. The repair at global route runs in the session of
 the global route, with the incremental route after it bounded. The ECO stage
-runs up to three rounds on the extracted routes. Each splits shared tie
-cells, repairs slew with the test ports' case analysis lifted, repairs setup
-to a 20 ps margin by sizing alone, gives a register that sizing leaves short
-a later clock where its own paths and hold have room, repairs hold in both
-modes, and routes again only the nets whose pins changed, running the round
+runs three rounds on the extracted routes, and one more after the mends.
+Each splits shared tie cells, repairs slew with the test ports' case
+analysis lifted, repairs setup to a 25 ps margin by sizing alone, gives a
+register that sizing leaves short up to three later-clock buffers where its
+own paths and hold have room, repairs hold to 12 ps with the scan enable
+free, and routes again only the nets whose pins changed, running the round
 again while the router stops on pin access (`runs/r11_eco_rounds.rst`,
 `runs/r12_sizing_and_capture_clocks.rst`).
 
-Closed since run 24: the outline is fixed at the frozen RTL's core by the
-locked die area goal; the merge unit's clock-gate term that survived the
+Closed since run 24: the outline is sized from the synthesized netlist at
+52%, within the locked die area goal; the merge unit's clock-gate term that survived the
 mutants is proved redundant (`scripts/prove_merge_gate.sby`,
 `runs/mutant_survivors.rst`); the layer check is seen to fail on a routed
 database with a signal wire on M9 (`tests/cases/signal_on_m9.sh`,
@@ -309,16 +322,17 @@ Open:
   release 1.1's, and the tree of commit 4740f9c is kept only in history;
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
-- clock slew at TT passes at 57.2 ps in release 1.1.1 only after the mend
-  stage copied one gate, because the tree's split left a group of 16 loads
-  over 79.9 um, against its own 30 um rule, which the tree stage does not
-  check after the split;
-- release 1.1.1 meets setup and hold with less margin than release 1.1
-  (+16.8 ps and +5.1 ps against +21.7 ps and +10.1 ps), because the ECO's
-  later-clock step gives a register one buffer a round, and the branch
-  metric path of run 83 needed four;
-- the mended RTL starts at 53.05% of the frozen outline (`utilization` in
-  `signoff/pending`), which the locked die area keeps;
+- clock slew at TT passes in release 1.1.1 only after the mend stage copied
+  two read crossbar gates, because the tree's split left groups of 16 loads
+  over 78.9 and 88.1 um, against its own 30 um rule, which the tree stage
+  does not check after the split;
+- the deck's V1.S.2 corner spacing between the V1 vias of the CLK and GCLK
+  pins of an `ICGx8DC`, found at one gate in each of runs 83 and 85. The
+  sign-off samples 53 of the die's 264 windows, and the mend stage routes
+  again only the markers that the configuration lists, so the other gates
+  were not checked;
+- the ECO's later-clock chains were tried on run 83's database only; run
+  85's rounds met setup by sizing and did not use them;
 - no bench case of the whole block reaches four waiting windows of a port;
   the scheduler stress reaches them in the scheduler alone;
 - the LEF abstract and timing models of release 1.1 were not kept, so
@@ -346,8 +360,9 @@ Open:
   but it is a separate matter: the check's proof of those registers did
   not close, and the random cycles found no difference.
 
-The worst setup and hold paths of each mode and corner of run 83 are in
-`runs/r83_paths.txt`, and those of run 78 in `runs/r78_paths.txt`, written
+The worst setup and hold paths of each mode and corner of run 85 are in
+`runs/r85_paths.txt`, those of run 83 in `runs/r83_paths.txt` and those of
+run 78 in `runs/r78_paths.txt`, written
 by `scripts/path_excerpts.py` from the sign-off's timing reports.
 
 ## Using the repository
