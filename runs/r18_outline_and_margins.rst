@@ -146,6 +146,11 @@ into ``bmu0/sample_word[3]``, and the least setup, +26.5 ps at SS, is
 ``scheduler/lane_port[0][0]`` into ``scheduler/ready_count[1][3]``
 (``runs/r85_paths.txt``).
 
+``signoff run --release`` on the same build, at commit cbafcdf, which holds
+these records, ended::
+
+    SIGNOFF PASS racer_tcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Against run 83
 ==============
 

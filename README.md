@@ -32,7 +32,7 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
-| 1.1.1 | the commit that adds `runs/r18_outline_and_margins.rst` | signed off on run 85's build, see "Release 1.1.1"; no clean rebuild from its commit yet |
+| 1.1.1 | cbafcdf | signed off on run 85's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
 | 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
 
 Commit bb2cf0a, the first layout of release 1.1.1 (run 83), started at
@@ -118,8 +118,9 @@ release 1.1's and run 83's:
 SIGNOFF PASS with 28 checks passed, and make reported no failed target, so
 the four-state check, the floorplan check, the SLVT count and the scan
 shift of all 16 chains passed too. The sign-off before it failed on one
-V1.S.2 marker, which the mend stage took away. The worst paths are in
-`runs/r85_paths.txt`.
+V1.S.2 marker, which the mend stage took away. `signoff run --release` on
+the same build, at commit cbafcdf, ended SIGNOFF PASS with 29 checks
+passed, the record among them. The worst paths are in `runs/r85_paths.txt`.
 
 The ECO of revision 1.2 runs from commit 553d970 (see "Revision 1.2"), and
 the mend of run 83's rule marker from commit bb2cf0a. Neither is part of
