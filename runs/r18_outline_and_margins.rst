@@ -38,10 +38,14 @@ three threads, each trial stopped after the hold repair:
 
    * - trial
      - result
-   * - chains of up to three buffers, ``scan_en`` freed for the hold
-       repair and held again after it
+   * - chains of up to three buffers, ``scan_en`` freed after the later
+       clocks for the hold repair
      - later clocks for 17 registers, then the session crashed (double
-       free) when ``scan_en`` was held again
+       free) at the change of case analysis, before the hold repair
+   * - chains of up to three buffers, ``scan_en`` held through the hold
+       repair and set again after it
+     - 71 hold buffers, then the session crashed (double free) when the
+       case analysis was set again
    * - no later clocks, ``scan_en`` freed and held again
      - 69 hold buffers, hold with ``scan_en`` free +15.6 ps at SS and
        +12.0 ps at FF, no crash
@@ -57,9 +61,9 @@ three threads, each trial stopped after the hold repair:
        +49.3 ps), 17 registers in all, 73 hold buffers, hold with
        ``scan_en`` free +15.6 ps and +12.0 ps
 
-A change of case analysis after the later-clock step's edits crashes
-OpenSTA, so the round frees ``scan_en`` once, before that step, and never
-holds it again. One trial also checked the scan data and scan enable hold
+A change of case analysis after the later-clock step's edits crashed
+OpenSTA in each trial that made one, so the round frees ``scan_en`` once,
+before that step, and never holds it again. One trial also checked the scan data and scan enable hold
 of each later-clocked register; it stopped ``[4][4]`` at one buffer, and the
 check was taken out again, because those paths have setup to spare and the
 hold repair buffers them.
