@@ -116,23 +116,26 @@ ANTENNA_ROUNDS ?= 1
 ECO_ROUNDS ?= 3
 ECO_ROUTE_ATTEMPTS ?= 4
 # Setup is repaired to a margin above the release's 20 ps, since the nets
-# that a round routes again come out longer than the repair estimates. Run
-# 83's last round estimated +20.0 ps and its routes read +16.8 ps.
+# that a round routes again come out longer than the repair estimates.
 ECO_SETUP_MARGIN_PS ?= 25
 # Hold is repaired to a margin above the release's 10 ps, because the
-# sign-off also times TT, which the flow does not. In run 83 the least hold
-# at TT was 0.2 ps below FF's, on the same path.
+# sign-off also times TT, which the flow does not, and TT's least hold can
+# lie below FF's.
 ECO_HOLD_MARGIN_PS ?= 12
 # later-clock buffers a register may take in one round
 ECO_CLOCK_SKEW_BUFFERS ?= 3
+# A leaf net of the core clock with a register this far ahead of the latest
+# register gets a pad buffer. The release bounds the spread at 60 ps, and the
+# pad's own route and the later rounds move the branches again.
+ECO_LATENCY_SPREAD_PS ?= 50
 # the buffer in front of loads that the extracted wires put near a limit
 ECO_ELECTRICAL_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # mends
 # Nets with a pin at a sign-off rule marker (x and y in um) are routed again
-# with V1 kept out within the radius. The marker is the V1.S.2 corner
-# spacing of run 85's sign-off, between the V1 vias of the CLK and GCLK pins
-# of one merge unit clock gate.
+# with V1 kept out within the radius. The marker is a V1.S.2 corner spacing
+# that the sign-off found between the V1 vias of the CLK and GCLK pins of one
+# merge unit clock gate.
 MEND_MARKERS ?= 82.08 34.19
 MEND_MARKER_RADIUS ?= 0.1
 MEND_CLOCK_SLEW_PS ?= 66

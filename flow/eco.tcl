@@ -83,6 +83,35 @@ proc read_routed_parasitics {} {
 read_routed_parasitics
 report_tree_figures "routed"
 
+# early branches
+# The tree is balanced on estimated wires, and the routes move whole
+# branches against each other by 10 ps and more, so the leaf nets of the
+# core clock are measured again here. A leaf net with a register more than
+# ECO_LATENCY_SPREAD_PS ahead of the latest register is an early branch.
+proc clock_leaves {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set leaves {}
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend leaves [[$iterm getNet] getName] [dict get $corners slow]
+    }
+    return $leaves
+}
+
+proc early_leaves {leaves} {
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set bound [expr {$latest - $::env(ECO_LATENCY_SPREAD_PS) * 1e-12}]
+    set early {}
+    dict for {net times} $leaves {
+        if {[tcl::mathfunc::min {*}$times] < $bound} {
+            lappend early $net
+        }
+    }
+    return [list $latest $early]
+}
+
+lassign [early_leaves [clock_leaves]] latest_register early_branches
+
 # shift-mode hold of the crossings
 # In shift both clocks come from the tester at one period, so the paths into
 # the synchronizers' first stages keep their hold check there. Their func
@@ -135,11 +164,12 @@ unset_case_analysis $scan_enable
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_margin}]
 set_case_analysis 0 $scan_enable
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold below margin $hold_miss, $electrical_misses slew and capacitance misses, $margin_misses pins within the margin, $shared_ties shared tie cells"
+puts "eco: round $::env(ECO_ROUND), setup below margin $setup_miss, hold below margin $hold_miss, $electrical_misses slew and capacitance misses, $margin_misses pins within the margin, $shared_ties shared tie cells, [llength $early_branches] early clock branches"
 if {![info exists ::env(OUTPUT_DB)]} {
     exit
 }
-if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS) || !($setup_miss || $hold_miss || $electrical_misses || $margin_misses || $shared_ties)} {
+if {$::env(ECO_ROUND) > $::env(ECO_ROUNDS)
+        || !($setup_miss || $hold_miss || $electrical_misses || $margin_misses || $shared_ties || [llength $early_branches])} {
     puts "eco: database passed on unchanged"
     write_db $::env(OUTPUT_DB)
     exit
@@ -297,11 +327,10 @@ if {$setup_miss} {
 # The scan enable is freed for the rest of the round, so that the hold repair
 # below takes the shift paths into SE and SI with the rest. Their hold check
 # is the same in both modes, because it counts from the same port budget and
-# clock arrivals. The tree's shift session was the only other repair of these
-# paths, and in run 83 routing took scan_en to the fabric registers' SE pins
-# from there to +5.1 ps at TT. It is freed before the later-clock step,
-# because a change of case analysis after that step's edits crashed OpenSTA
-# (Search::deleteTags) in a trial on run 83's second round.
+# clock arrivals, and the tree's shift session is the only other repair of
+# these paths. It is freed before the later-clock step and the pads, because
+# a change of case analysis after such edits crashed OpenSTA
+# (Search::deleteTags).
 unset_case_analysis $scan_enable
 
 # later capture clocks for the paths left
@@ -311,14 +340,15 @@ unset_case_analysis $scan_enable
 # stays only where it raises the least setup slack of the register's paths,
 # in and out, and leaves the hold of its data input above the margin at both
 # corners, because hold repair can't buffer a path with little setup slack.
+# Nor may it clock the register after the latest register of the round's
+# start, so that the step does not spread the registers.
 # The paths into its scan data and scan enable pins have setup to spare and
 # are left to the hold repair below.
 # In run 55 the first round gave 32 registers of the scheduler such a buffer
 # of about 25 ps at SS, which took setup at SS from -11.2 to +14.1 ps, and
 # the routed round read +14.7 ps. A register takes up to
 # ECO_CLOCK_SKEW_BUFFERS such buffers in a chain in one round, one at a time
-# while its setup stays below the margin. With one a round, run 83's
-# bmu0/subset_relative[4][4] took one in each of four rounds, from -80.4 ps.
+# while its setup stays below the margin.
 
 # Each search frees the paths of the one before, so a slack is read at once.
 proc least_slack {args} {
@@ -372,7 +402,8 @@ if {$setup_miss} {
             set buffer [buffer_before $clock_pin $skew_master clock_skew_$::env(ECO_ROUND)_$tried]
             incr tried
             set after [register_setup $inst]
-            if {$after <= $setup + 1e-12 || [register_hold $inst] < $register_hold_margin} {
+            if {$after <= $setup + 1e-12 || [register_hold $inst] < $register_hold_margin
+                    || [pin_arrival $clock_pin] > $latest_register} {
                 set output [$clock_pin getNet]
                 $clock_pin disconnect
                 $clock_pin connect $leaf
@@ -392,6 +423,75 @@ if {$setup_miss} {
     }
     puts "eco: $kept of $registers registers clocked later with $tried buffers tried"
 }
+
+# pads on the early branches
+# The driver of an early leaf net, a clock gate or a leaf buffer, gets a pad
+# buffer in front of its clock input, as the tree stage pads its branches.
+# The pad stays only where the leaf's registers stay at or before the latest
+# register and their paths keep setup above the margin or above what they
+# had. Their data inputs must also keep hold above the margin, or keep setup
+# for the hold repair below, which leaves HOLD_SETUP_MARGIN_PS and pays at
+# SS about twice the delay that it adds at FF.
+proc leaf_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![is_buffer $inst] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+
+proc least_register_slack {check registers} {
+    return [tcl::mathfunc::min {*}[lmap inst $registers {register_$check $inst}]]
+}
+
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set register_hold_margin [expr {$hold_margin * 1e-12}]
+set padded 0
+foreach name $early_branches {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name, which was measured as an early clock branch"
+    }
+    set driver [$net getFirstOutput]
+    set registers [leaf_registers $net]
+    if {$driver eq "NULL" || ![llength $registers]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+    set source [$input getNet]
+    set setup [least_register_slack setup $registers]
+
+    # a leaf buffer is dont_touch from protect_clock_tree
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set buffer [buffer_before $input $pad_master clock_pad_$::env(ECO_ROUND)_$padded]
+    set after [least_register_slack setup $registers]
+    set hold [least_register_slack hold $registers]
+    set latest [tcl::mathfunc::max {*}[lmap register $registers {pin_arrival [$register findITerm CLK]}]]
+    set figures [format "%d registers, latest %.1f ps, least setup %.1f to %.1f ps, least hold %.1f ps" \
+        [llength $registers] [expr {$latest * 1e12}] [expr {$setup * 1e12}] [expr {$after * 1e12}] [expr {$hold * 1e12}]]
+    set hold_room [expr {($::env(HOLD_SETUP_MARGIN_PS) + 2 * ($hold_margin - $hold * 1e12)) * 1e-12}]
+    if {$latest > $latest_register || $after < min($setup, $setup_margin * 1e-12)
+            || ($hold < $register_hold_margin && $after < $hold_room)} {
+        set output [$input getNet]
+        $input disconnect
+        $input connect $source
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $inst setDoNotTouch $kept
+        puts "eco: $name left unpadded, $figures"
+        continue
+    }
+    $inst setDoNotTouch $kept
+    $buffer setDoNotTouch 1
+    incr padded
+    puts "eco: $name padded, $figures"
+}
+puts "eco: $padded of [llength $early_branches] early clock branches padded"
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \

@@ -250,7 +250,7 @@ $(DROUTE_DB): $(FLOW_BUILD)/droute/inputs.sha256
 # that had routed crashed OpenSTA in runs 71 and 73.
 ECO_DB := $(FLOW_BUILD)/eco/$(DESIGN).eco.odb
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	ECO_CLOCK_SKEW_BUFFERS=$(ECO_CLOCK_SKEW_BUFFERS)
+	ECO_CLOCK_SKEW_BUFFERS=$(ECO_CLOCK_SKEW_BUFFERS) ECO_LATENCY_SPREAD_PS=$(ECO_LATENCY_SPREAD_PS)
 define eco_round
 	$(call run_stage,$(1),extract$(2),INPUT_DB=$(3) SPEF_FILE=$(FLOW_BUILD)/$(1)/$(DESIGN).round$(2).spef \
 		openroad -exit -no_splash flow/extract.tcl)
@@ -280,8 +280,7 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 # Clock gate groups that end over the tree's span get a copy of their gate,
 # and the nets at the sign-off's rule markers are routed again (flow/mend.tcl).
 # The mends come ahead of the last round, which then repairs what they change
-# on extracted wires. Made after it in run 85, the two gate copies took hold
-# at FF from +12.0 to +7.8 ps.
+# on extracted wires, such as the hold of a copied gate's registers.
 MEND_DB := $(FLOW_BUILD)/mend/$(DESIGN).mend.odb
 $(eval $(call stage_inputs,mend,flow/mend.tcl flow/tree.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(ECO_DB),\
 	$(OPENROAD_VERSION) $(CLOCK_GATE_SPAN) $(MEND_CLOCK_SLEW_PS) $(MEND_MARKERS) $(MEND_MARKER_RADIUS) $(SIGNAL_LAYERS) \
@@ -299,9 +298,7 @@ $(MEND_DB): $(FLOW_BUILD)/mend/inputs.sha256
 # One more round of the same repair on the mended database, in a stage of its
 # own, so that the mends and a layout whose rounds left setup below the
 # margin are repaired without the rounds being run again. It passes the
-# database on unchanged where nothing is left to repair. In run 83 the third
-# round left setup at SS at -3.1 ps, on a branch-metric register whose clock
-# had room for one more buffer.
+# database on unchanged where nothing is left to repair.
 ECO_LAST_ROUND := $(shell echo $$(($(ECO_ROUNDS) + 1)))
 ECO_LAST_DB := $(FLOW_BUILD)/eco_last/$(DESIGN).eco.odb
 $(eval $(call stage_inputs,eco_last,flow/eco.tcl flow/eco.sh flow/extract.tcl flow/tree.tcl flow/balance.tcl $(OPENROAD_COMMON) $(SDC_FILE) $(MEND_DB),\

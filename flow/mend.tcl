@@ -19,15 +19,13 @@ proc centre {iterm} {
 
 # slow clock gate groups beyond the tree's span
 # The tree gives a clock gate at most CLOCK_GATE_LOADS loads within
-# CLOCK_GATE_SPAN um of half perimeter, but in run 83 one group of the read
-# crossbar held 12 loads at x = 175 um and 4 at x = 113 um, whose clock pins
-# read 85.6 ps of slew at SS on the extracted wires and 69.8 ps at TT in the
-# sign-off, against its 60. The next slowest gate read 64.0 ps at SS and
-# 57.3 ps at TT. A group over the span whose clock pins read more than
-# MEND_CLOCK_SLEW_PS at SS is cut at the widest gap along the longer side of
-# its box, and the part farther from the gate gets a copy of the gate at its
-# centre, on the same clock, enable and test enable. Groups over the span
-# but within the slew are left as the tree made them.
+# CLOCK_GATE_SPAN um of half perimeter, but its split can leave a group of
+# the read crossbar with its loads far apart, whose clock pins then break
+# the sign-off's 60 ps of slew at TT. A group over the span whose clock pins
+# read more than MEND_CLOCK_SLEW_PS at SS is cut at the widest gap along the
+# longer side of its box, and the part farther from the gate gets a copy of
+# the gate at its centre, on the same clock, enable and test enable. Groups
+# over the span but within the slew are left as the tree made them.
 set span_limit [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
 set slew_limit $::env(MEND_CLOCK_SLEW_PS)
 set changed {}
@@ -112,10 +110,10 @@ foreach gate [$block getInsts] {
 puts "mend: [llength $added] clock gates copied"
 
 # nets at the sign-off's rule markers
-# The deck checks via rules that the router does not know. In run 83 the
-# V1.S.2 marker lay between the vias of the CLK and GCLK pins of one clock
-# gate, and routing its nets again, or mirroring the gate, put the vias at
-# the same place. The nets with a pin within MEND_MARKER_RADIUS um of a
+# The deck checks via rules that the router does not know. A V1.S.2 marker
+# can lie between the vias of the CLK and GCLK pins of a clock gate, where
+# routing its nets again, or mirroring the gate, puts the vias at the same
+# place. The nets with a pin within MEND_MARKER_RADIUS um of a
 # marker that MEND_MARKERS names (x and y in um) are therefore routed again
 # with a V1 keep-out of that radius around the marker, which is removed once
 # they are routed. The pins reach far enough to take vias elsewhere.
