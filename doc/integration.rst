@@ -457,17 +457,19 @@ Software written for release 1.1 must space its disables of one port by 512
 cycles and wait after a fabric reset before it enables a port. The layout is
 new, so the tester's patterns must be generated again from its chain file,
 and the timing model and netlist views must be taken from the 1.1.1 build.
-Its clock arrivals on the extracted routes of run 85, after the last ECO
+Its clock arrivals on the extracted routes of run 86, after the last ECO
 round, are these.
 
 ===========  ======  ========  =================================  ==========================
 clock        port    period    register clock arrival at SS       register clock arrival at FF
 ===========  ======  ========  =================================  ==========================
-core         clk     1.111 ns  347.7 to 412.9 ps, mean 382.3 ps   188.4 to 224.2 ps, mean 206.7 ps
+core         clk     1.111 ns  363.1 to 412.9 ps, mean 382.7 ps   192.8 to 224.2 ps, mean 206.9 ps
 fabric       hclk    3.333 ns  387.1 to 400.5 ps, mean 394.7 ps   205.0 to 213.9 ps, mean 210.1 ps
 ===========  ======  ========  =================================  ==========================
 
-No register has a clock buffer of its own from the ECO in this layout. The
+No register has a clock buffer of its own from the ECO in this layout, but
+14 clock gates and leaf buffers of early ``clk`` leaves have a ``BUFx12``
+pad from it, and their registers lie inside the ranges above. The
 LEF abstract and the timing models of release 1.1 were not kept, so they
 were not compared with release 1.1.1's.
 

@@ -639,36 +639,50 @@ in a chain in one round. Each buffer, about 25 ps at SS, stays only where
 the least setup slack of the register's paths in and out rises and the hold
 slack of its data pin stays at 12 ps or more at SS and FF. A register on a
 path from an input port or to an output port is never moved, because the
-sign-off measures the port skew on those registers. The ECO runs three
-rounds, then the mends below, and then one more round in a stage of its
-own, which repairs what the mends changed.
+sign-off measures the port skew on those registers, and never where the
+register would then arrive after the latest register of the round's start.
+
+The tree is balanced on estimated wires, and the routes move whole branches
+against each other, by up to 18 ps in run 85 (``runs/r19_latency_spread.rst``).
+Each round therefore measures the
+``clk`` leaf nets on the extracted wires, and a leaf with a register more
+than 50 ps ahead of the latest register (``ECO_LATENCY_SPREAD_PS``) gets a
+``BUFx12`` pad in front of its clock gate or leaf buffer. The pad stays only
+where the leaf's registers stay at or before the latest register, their
+setup stays above the margin, and their data inputs keep 12 ps of hold or
+the setup that the hold repair needs. The release bounds the routed spread
+at 60 ps, so the 10 ps between the two leave room for the pads' own routes.
+
+The ECO runs three rounds, then the mends below, and then one more round in
+a stage of its own, which repairs what the mends changed.
 
 The mends act on the routed database. A gate group that ends over the
 tree's 30 um span and whose clock pins read more than 66 ps of slew at SS on
 the extracted wires gets a copy of its gate for the part of its loads
-beyond the widest gap, because such a group broke the 60 ps clock slew
-limit at TT in run 83. The nets at the deck's rule markers that the
+beyond the widest gap, because such a group can break the 60 ps clock
+slew limit at TT. The nets at the deck's rule markers that the
 configuration lists are routed again, with V1 kept out around each marker
 while they are routed.
 
-The figures of the tree as built in run 78, the build of release 1.1, stand
-beside release 1.0's (run 57) and run 70's, the first run of a tree
-balanced by its structure.
+The figures of the tree as built in run 78, the build of release 1.1, and
+in run 86, the build of release 1.1.1, stand beside release 1.0's (run 57)
+and run 70's, the first run of a tree balanced by its structure.
 
-================================================  ==============  ==============  ==============
-figure                                            1.0 (run 57)    run 70          1.1 (run 78)
-================================================  ==============  ==============  ==============
-clock gates after the split                       269             347             547
-``clk`` padding buffers                           1,103           403             559
-free registers' leaf buffers, ``clk``             none            113             169
-``clk`` latency at SS after the tree, mean        519.3 ps        416.5 ps        381.7 ps
-``clk`` latency at SS, routed, after the ECO      480.7 to        325.7 to        337.2 to
-                                                  574.5 ps        418.0 ps        395.0 ps
-hold buffers of the tree stage, func and shift    1,070 and 89    548 and 65      575 and 55
-trunk nets with their rule after routing          none            19 of 19        27 of 27
-port skew at SS, sign-off (limit 0.056 ns)        0.051 ns        n/a             0.032 ns
-clock slew at TT, sign-off (limit 60 ps)          52.4 ps         n/a             58.9 ps
-================================================  ==============  ==============  ==============
+================================================  ==============  ==============  ==============  ==============
+figure                                            1.0 (run 57)    run 70          1.1 (run 78)    1.1.1 (run 86)
+================================================  ==============  ==============  ==============  ==============
+clock gates after the split                       269             347             547             546
+``clk`` padding buffers                           1,103           403             559             377, and 14
+                                                                                                  ECO pads
+free registers' leaf buffers, ``clk``             none            113             169             184
+``clk`` latency at SS after the tree, mean        519.3 ps        416.5 ps        381.7 ps        390.4 ps
+``clk`` latency at SS, routed, after the ECO      480.7 to        325.7 to        337.2 to        363.1 to
+                                                  574.5 ps        418.0 ps        395.0 ps        412.9 ps
+hold buffers of the tree stage, func and shift    1,070 and 89    548 and 65      575 and 55      606 and 49
+trunk nets with their rule after routing          none            19 of 19        27 of 27        26 of 26
+port skew at SS, sign-off (limit 0.056 ns)        0.051 ns        n/a             0.032 ns        0.030 ns
+clock slew at TT, sign-off (limit 60 ps)          52.4 ps         n/a             58.9 ps         41.1 ps
+================================================  ==============  ==============  ==============  ==============
 
 Run 70's routed latency is before its ECO, and its port skew and clock
 slew come from run 71's trial sign-off of its database (0.031 ns and

@@ -96,6 +96,7 @@ run    commit     stage   WNS, ns     TNS, ns     hold    overflow  DRC    area,
 83     5d7fcc1    final   +0.017      0.0         +0.010  0         0      8,763       r17_release_1_1_1
 84     c12e260    stress  n/a         n/a         n/a     n/a       n/a    n/a         r17_release_1_1_1
 85     a551d8e    final   +0.026      0.0         +0.026  0         0      8,714       r18_outline_and_margins
+86     0adb582    final   +0.026      0.0         +0.026  0         0      8,722       r19_latency_spread
 =====  =========  ======  ==========  ==========  ======  ========  =====  ==========  ==============================
 
 The hand-off views written from run 24's database, and the checks of their

@@ -10,7 +10,7 @@ flat block, `racer_tcd`, implemented on ASAP7 without the SLVT mask at
 
 ![routed layout](runs/layout_routed_1_1_1.png)
 
-The picture is the routed layout of run 85, release 1.1.1.
+The picture is the routed layout of run 86, release 1.1.1.
 `runs/layout_routed.png` is run 78's, the database of release 1.1, and
 `runs/layout_routed_1_2.png` run 82's, the ECO of revision 1.2 on it.
 `runs/r46_congestion.png` is the global route's congestion of run 46, from
@@ -19,9 +19,9 @@ the flow of release 1.0.
 Release 1.1.1 mends two faults of release 1.1: a closed window was lost when
 a port's two ready entries were taken, and a CLEAR that a short core reset
 overlapped could clear and still get ERROR. It is a new layout of the whole
-block from the mended RTL, in an outline sized for it at 52%, run 85,
+block from the mended RTL, in an outline sized for it at 52%, run 86,
 signed off with SIGNOFF PASS and every project check passing in `make
-signoff RECORD=--record`. The figures below are run 85's.
+signoff RECORD=--record`. The figures below are run 86's.
 
 ## Releases
 
@@ -32,35 +32,36 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
-| 1.1.1 | cbafcdf | signed off on run 85's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
+| 1.1.1 | the commit that adds `runs/r19_latency_spread.rst` | signed off on run 86's build, see "Release 1.1.1"; no clean rebuild from its commit yet |
 | 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
 
-Commit bb2cf0a, the first layout of release 1.1.1 (run 83), started at
-53.05% of release 1.1's outline and met setup and hold with less margin
-than release 1.1. Run 85's layout replaces it.
+Commits bb2cf0a (run 83) and cbafcdf (run 85) hold earlier layouts of
+release 1.1.1, which are superseded (`runs/r17_release_1_1_1.rst`,
+`runs/r18_outline_and_margins.rst`, `runs/r19_latency_spread.rst`). Views
+built from them must not be used.
 
 ## Targets and results
 
-| target | required | release 1.1.1 (run 85) | state |
+| target | required | release 1.1.1 (run 86) | state |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +26.5 ps, TNS 0 | met |
-| scan shift | 100 MHz | setup met at every corner, least 4.92 ns at SS | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +11.8 ps least, `sym0_sample[3]` into `bmu0` at FF in both modes | met |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, setup slack >= 0 | WNS +25.5 ps, TNS 0 | met |
+| scan shift | 100 MHz | setup met at every corner, least 4.95 ns at SS | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +12.0 ps least, `alpha_saved[5][13]` into `alpha_start[13]` of `engine_array[1]` at FF in both modes | met |
 | slew and capacitance | Liberty and sign-off limits | no pin over a limit | met |
-| clock tree | sign-off's skew and slew limits | port skew 34.5 ps at SS (limit 55.6 ps), clock slew 49.1 ps at TT (limit 60 ps) | met |
-| SLVT instances | 0 | 0 of 125,070 cells of the final layout, tree and hold buffers included | met |
+| clock tree | sign-off's skew and slew limits | port skew 30.2 ps at SS (limit 55.6 ps), clock slew 41.1 ps at TT (limit 60 ps) | met |
+| SLVT instances | 0 | 0 of 125,098 cells of the final layout, tree and hold buffers included | met |
 | decision latency | constant, at most 720 cycles | 704 cycles, spread 0 | met in the bench |
 | throughput, eight ports at 125 MBd + 100 ppm | at least 1000 decisions/us | 1000.6 | met in the bench |
 | least decision slack | at least 1 cycle | 95 cycles (workload), 91 (least run) | met in the bench |
 | cells | about 50,000 | 51,584 synthesized, 51,429 counted by the sign-off's size check | ENGINES = 2 by the sizing rule |
 | SRAM macros | 19 | 18 (16 banks and 2 stores) | differs: see below |
-| starting utilization | 52% | 52.0% at the floorplan, 59.4% placed and routed | met |
+| starting utilization | 52% | 52.0% at the floorplan, 59.5% placed and routed | met |
 | outline | near 2:1, long east-west | 209.20 x 104.76 um core, die 24,703 um2 (limit 24,750 um2) | met |
 | static IR drop | 3% per rail | 0.90% | met |
 | DRC | clean | no rule fails on the 53 sampled windows, and the router left no violation | met |
 | LVS | clean | no short and no open, and every database wire in the stream | met |
 | equivalence, RTL comparison, gate simulation, crossings | pass | pass | met |
-| power on the bench's workload | reported | 89.7 mW, an estimate on the typical-only register file models | no limit set |
+| power on the bench's workload | reported | 89.8 mW, an estimate on the typical-only register file models | no limit set |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 in control | met |
 
@@ -90,37 +91,21 @@ fail on disables 256 cycles apart. The records are
 `runs/r17_release_1_1_1.rst` and rows F1 to F4 and V1 to V5 of the design
 review record.
 
-Run 83 laid out the mended RTL in release 1.1's outline, where it started
-at 53.05%, and closed with setup at +16.8 ps and hold at +5.1 ps, below
-release 1.1's margins. Run 85 is the release's layout now
-(`runs/r18_outline_and_margins.rst`). The floorplan script sizes the core
-from the synthesized netlist at 52% again, within the locked die area goal
-of 24,750 um2 (commit f1d5a04). The ECO repairs hold to 12 ps with the scan
-paths freed, setup to 25 ps, and may give a register up to three later-clock
-buffers a round (commit 5b23397). The mend stage comes ahead of a last ECO
-round, which repairs what it changes (commit a2ce511). Its figures beside
-release 1.1's and run 83's:
+The layout is run 86 (`runs/r19_latency_spread.rst`). The floorplan script
+sizes the core from the synthesized netlist at 52%, within the locked die
+area goal of 24,750 um2 (commit f1d5a04). The ECO repairs hold to 12 ps with
+the scan paths freed and setup to 25 ps (commit 5b23397), and pads the
+early branches of the core clock on the extracted wires, so that the routed
+registers stay within release 1.1's spread (commit 0adb582). The mend stage
+comes ahead of a last ECO round, which repairs what it changes (commit
+a2ce511). The figures of release 1.1's targets are in "Targets of release
+1.1" below.
 
-| figure | 1.1 (run 78) | run 83 | 1.1.1 (run 85) |
-|---|---|---|---|
-| starting utilization | 52.0% | 53.05% | 52.0% |
-| die area | 24,243 um2 | 24,243 um2 | 24,703 um2 |
-| setup at SS | +21.7 ps | +16.8 ps | +26.5 ps |
-| hold, worst corner and mode | +10.1 ps | +5.1 ps | +11.8 ps |
-| clock slew at TT (limit 60 ps) | 58.9 ps | 57.2 ps | 49.1 ps |
-| port skew at SS | 32.2 ps | 21.4 ps | 34.5 ps |
-| total power at the workload | 90.2 mW | 91.2 mW | 89.7 mW |
-| static IR drop | 1.35% | 0.83% | 0.90% |
-| cell area, placed | 8,527 um2 | 8,763 um2 | 8,714 um2 |
-| synthesized cells (sign-off count) | 50,248 | 51,584 | 51,584 |
-
-`make signoff RECORD=--record` at commit a551d8e on run 85's build ended
-SIGNOFF PASS with 28 checks passed, and make reported no failed target, so
-the four-state check, the floorplan check, the SLVT count and the scan
-shift of all 16 chains passed too. The sign-off before it failed on one
-V1.S.2 marker, which the mend stage took away. `signoff run --release` on
-the same build, at commit cbafcdf, ended SIGNOFF PASS with 29 checks
-passed, the record among them. The worst paths are in `runs/r85_paths.txt`.
+`make signoff RECORD=--record` at commit 0adb582 on run 86's build ended
+SIGNOFF PASS with 28 checks passed, and make reported no failed
+target, so the four-state check, the floorplan check, the SLVT count and
+the scan shift of all 16 chains passed too. The worst paths are in
+`runs/r86_paths.txt`.
 
 The ECO of revision 1.2 runs from commit 553d970 (see "Revision 1.2"), and
 the mend of run 83's rule marker from commit bb2cf0a. Neither is part of
@@ -204,25 +189,31 @@ run 78's build folder, where no other stage was run again, because no other
 input had changed. See "Release 1.1 sign-off" below for what ran on that
 layout.
 
-Release 1.1 is to recover power with every target above held. The 1.0
-column is run 58, the rebuild of the 1.0 commit. The 1.1 column is run 78's
-sign-off (`make signoff` of commit 1f31c10), with its flow's own logs where
-the sign-off gives no figure.
+Release 1.1 is to recover power with every target above held, and release
+1.1.1 is to hold them too. The 1.0 column is run 58, the rebuild of the 1.0
+commit. The 1.1 column is run 78's sign-off (`make signoff` of commit
+1f31c10) and the 1.1.1 column run 86's, each with its flow's own logs where
+the sign-off gives no figure. The state is release 1.1.1's.
 
-| figure | 1.0 (run 58) | 1.1 target | 1.1 (run 78) | state |
-|---|---|---|---|---|
-| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | 90.2 mW | met |
-| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | 9.09 mW, 1,508 cells (18% lower) | missed, see pending |
-| register file clock duty in the workload | 1.000 on every pin | by access | banks 0.324 to 0.331 read, 0.138 to 0.139 write; stores 0.555 and 0.553 | met |
-| `clk` padding buffers | 1,103 | at most 200 | 559 | missed, see pending |
-| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 362.9 ps, 57.8 ps | met |
-| hold buffers, tree stage, route stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 575 + 55 + 80 + 50 | missed, see pending |
-| least slew margin at SS | 0.1 ps | at least 10% of the limit | 32.4 ps of 320 ps (10.1%) | met |
-| clock slew at TT (sign-off limit 60 ps) | 52.4 ps | held | 58.9 ps | met |
-| port skew at SS (sign-off) | 51.1 ps | at most 50 ps | 32.2 ps | met |
-| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | +21.7 ps, +10.1 ps | met |
-| trunk rule through routing | no rule kept | double width and spacing, kept, clean | double spacing at default width, 27 of 27 nets, no routing marker | width not legal on ASAP7 |
-| decision latency and throughput, routed netlist | 704 cycles, spread 0, 1000.6 decisions/us | held | 704 cycles, spread 0, 1000.6 decisions/us, least slack 95 cycles | met |
+| figure | 1.0 (run 58) | 1.1 target | 1.1 (run 78) | 1.1.1 (run 86) | state |
+|---|---|---|---|---|---|
+| total power at the workload (estimate, typical-only register file models) | 156.5 mW | at most 100 mW | 90.2 mW | 89.8 mW | met |
+| power of the cells that drive clock nets | 11.15 mW, 2,850 cells | at least 40% lower | 9.09 mW, 1,508 cells (18% lower) | 8.39 mW, 1,343 cells (25% lower) | missed, see pending |
+| register file clock duty in the workload | 1.000 on every pin | by access | banks 0.324 to 0.331 read, 0.138 to 0.139 write; stores 0.555 and 0.553 | banks 0.325 to 0.331 read, 0.138 to 0.139 write; stores 0.552 read, 0.555 write | met |
+| `clk` padding buffers | 1,103 | at most 200 | 559 | 377 in the tree and 14 ECO pads | missed, see pending |
+| `clk` latency at SS, routed: mean, spread | 522.3 ps, 93.8 ps | at most 450 ps, at most 60 ps | 362.9 ps, 57.8 ps | 382.7 ps, 49.8 ps | met |
+| hold buffers, tree stage, route stage and ECO, both modes | 1,070 + 89 + 176 | at most 300 in all | 575 + 55 + 80 + 50 | 606 + 49 + 85 + 218 | missed, see pending |
+| least slew margin at SS | 0.1 ps | at least 10% of the limit | 32.4 ps of 320 ps (10.1%) | 33.6 ps of 320 ps (10.5%) | met |
+| clock slew at TT (sign-off limit 60 ps) | 52.4 ps | held | 58.9 ps | 41.1 ps | met |
+| port skew at SS (sign-off) | 51.1 ps | at most 50 ps | 32.2 ps | 30.2 ps | met |
+| setup at SS, hold at every corner and mode | +21 ps, +10 ps | at least +20 ps, +10 ps | +21.7 ps, +10.1 ps | +25.5 ps, +12.0 ps | met |
+| trunk rule through routing | no rule kept | double width and spacing, kept, clean | double spacing at default width, 27 of 27 nets, no routing marker | double spacing at default width, 26 of 26 nets, no routing marker | width not legal on ASAP7, see pending |
+| decision latency and throughput, routed netlist | 704 cycles, spread 0, 1000.6 decisions/us | held | 704 cycles, spread 0, 1000.6 decisions/us, least slack 95 cycles | 704 cycles, spread 0, 1000.6 decisions/us, least slack 95 cycles | met |
+
+The latency row is the sign-off's mean register arrival of `clk` at SS and
+its spread from the earliest to the latest register. The hold buffers are
+those that each repair reports inserted, and the ECO's pads are `BUFx12`
+in front of the gates or leaf buffers of early leaves.
 
 ## Release 1.1 sign-off
 
@@ -259,7 +250,7 @@ check after reset, the function part of the sign-off with coverage and
 mutants in CI, the SLVT-free library set-up, the constraints of both modes,
 the flow from synthesis to GDS and the hand-off views, the scan shift
 simulation through all 16 chains, and a whole sign-off of the routed layout
-(run 57 for 1.0, run 78 for 1.1, run 85 for 1.1.1, see above).
+(run 57 for 1.0, run 78 for 1.1, run 86 for 1.1.1, see above).
 
 ## Closure from the first full pass to release 1.0
 
@@ -293,8 +284,9 @@ runs three rounds on the extracted routes, and one more after the mends.
 Each splits shared tie cells, repairs slew with the test ports' case
 analysis lifted, repairs setup to a 25 ps margin by sizing alone, gives a
 register that sizing leaves short up to three later-clock buffers where its
-own paths and hold have room, repairs hold to 12 ps with the scan enable
-free, and routes again only the nets whose pins changed, running the round
+own paths and hold have room, pads the core clock's leaves that arrive more
+than 50 ps ahead of the latest register, repairs hold to 12 ps with the scan
+enable free, and routes again only the nets whose pins changed, running the round
 again while the router stops on pin access (`runs/r11_eco_rounds.rst`,
 `runs/r12_sizing_and_capture_clocks.rst`).
 
@@ -324,16 +316,20 @@ Open:
 - the padding and hold buffer targets of 1.1 (`tree-padding` and
   `hold-buffers` in `signoff/pending`), missed by three or more attempts;
 - clock slew at TT passes in release 1.1.1 only after the mend stage copied
-  two read crossbar gates, because the tree's split left groups of 16 loads
-  over 78.9 and 88.1 um, against its own 30 um rule, which the tree stage
-  does not check after the split;
+  three read crossbar gates, because the tree's split left groups of 10 and
+  16 loads over 78.9 to 88.1 um, against its own 30 um rule, which the tree
+  stage does not check after the split;
+- the ECO's pads hold the routed `clk` spread from its early side only. The
+  latest registers, in the north middle of the die, arrive about 17 ps
+  later on the routes than the tree stage estimated, and nothing moves
+  them earlier;
 - the deck's V1.S.2 corner spacing between the V1 vias of the CLK and GCLK
   pins of an `ICGx8DC`, found at one gate in each of runs 83 and 85. The
   sign-off samples 53 of the die's 264 windows, and the mend stage routes
   again only the markers that the configuration lists, so the other gates
   were not checked;
-- the ECO's later-clock chains were tried on run 83's database only; run
-  85's rounds met setup by sizing and did not use them;
+- the ECO's later-clock chains were tried on run 83's database only; the
+  rounds of runs 85 and 86 met setup by sizing and did not use them;
 - no bench case of the whole block reaches four waiting windows of a port;
   the scheduler stress reaches them in the scheduler alone;
 - the LEF abstract and timing models of release 1.1 were not kept, so
@@ -361,8 +357,8 @@ Open:
   but it is a separate matter: the check's proof of those registers did
   not close, and the random cycles found no difference.
 
-The worst setup and hold paths of each mode and corner of run 85 are in
-`runs/r85_paths.txt`, those of run 83 in `runs/r83_paths.txt` and those of
+The worst setup and hold paths of each mode and corner of run 86 are in
+`runs/r86_paths.txt`, those of run 85 in `runs/r85_paths.txt` and those of
 run 78 in `runs/r78_paths.txt`, written
 by `scripts/path_excerpts.py` from the sign-off's timing reports.
 
