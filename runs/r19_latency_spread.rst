@@ -118,6 +118,12 @@ buffers in the layout, the sum of those that the repairs report.
 ``scripts/netlist_bench.sh`` on run 86's final database gave 704 cycles of
 latency, spread 0, 1000.6 decisions/us and 95 cycles of least slack.
 
+``signoff run --release`` on the same build, at commit 4fdfce1, which holds
+these records, ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS racer_tcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Against run 85
 ==============
 

@@ -32,7 +32,7 @@ commit.
 |---|---|---|
 | 1.0 | a4fad5e | signed off, runs 57 and 58 |
 | 1.1 | 69d3a99 | signed off on run 78's build, rebuilt from a clean checkout in run 79 |
-| 1.1.1 | the commit that adds `runs/r19_latency_spread.rst` | signed off on run 86's build, see "Release 1.1.1"; no clean rebuild from its commit yet |
+| 1.1.1 | 4fdfce1 | signed off on run 86's build, see "Release 1.1.1"; `signoff run --release` passed (29 checks); no clean rebuild from its commit yet |
 | 1.2 | not made | specified; its ECO on release 1.1's layout runs from commit 553d970, lacks the mends of 1.1.1 and is not to be released |
 
 Commits bb2cf0a (run 83) and cbafcdf (run 85) hold earlier layouts of
@@ -104,8 +104,9 @@ a2ce511). The figures of release 1.1's targets are in "Targets of release
 `make signoff RECORD=--record` at commit 0adb582 on run 86's build ended
 SIGNOFF PASS with 28 checks passed, and make reported no failed
 target, so the four-state check, the floorplan check, the SLVT count and
-the scan shift of all 16 chains passed too. The worst paths are in
-`runs/r86_paths.txt`.
+the scan shift of all 16 chains passed too. `signoff run --release` on the
+same build, at commit 4fdfce1, ended SIGNOFF PASS with 29 checks passed,
+the record among them. The worst paths are in `runs/r86_paths.txt`.
 
 The ECO of revision 1.2 runs from commit 553d970 (see "Revision 1.2"), and
 the mend of run 83's rule marker from commit bb2cf0a. Neither is part of
